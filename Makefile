@@ -17,7 +17,7 @@ export FLOW_HOME
 
 .PHONY: check all tech synth floorplan pdn place cts route eco final abstract views checks checks-bad \
         slice-views slice-abstract checks-top checks-top-bad placed-views \
-        ci-place signoff early check-tech check-tech-bad
+        ci-place signoff early check-tech check-tech-bad power-sources
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -328,6 +328,8 @@ ci-place:
 # failure fails the target.
 signoff: all
 	@status=0; \
+	cmp build/cpe_top/power_sources.toml signoff/cpe_top.power_sources.toml \
+		|| { echo "signoff: signoff/cpe_top.power_sources.toml differs from the pdn stage's, run make power-sources"; status=1; }; \
 	signoff run signoff/cpe_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/cpe_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) checks checks-bad LEVEL=cpe_slice THREADS=$(THREADS) || status=1; \
@@ -338,6 +340,12 @@ signoff: all
 	tests/latency/run.sh || status=1; \
 	tests/fourstate/run.sh || status=1; \
 	exit $$status
+
+# The top's bump feed points, written by its pdn stage, as sign-off's
+# power sources
+power-sources:
+	$(MAKE) pdn LEVEL=cpe_top THREADS=$(THREADS)
+	cp build/cpe_top/power_sources.toml signoff/cpe_top.power_sources.toml
 
 # Constraints and taps: on the placed slice, and on the top's netlist
 EARLY_INPUT := $(if $(filter cpe_slice,$(LEVEL)),place $(BUILD)/4_place.odb,synth $(BUILD)/1_synth.v)

@@ -2,7 +2,7 @@
 # cpe_top.toml : sign-off configuration of the engine's top level
 # =============================================================================
 
-include = "signoff/cpe_top.limits.toml"
+include = ["signoff/cpe_top.limits.toml", "signoff/cpe_top.power_sources.toml"]
 design  = "designs/cpe_top.json"
 patience = 6
 
@@ -49,6 +49,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops at the floorplan and stitched into chains after global placement"
+
+# unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "The widest field that the APB register block writes to a slice is 15 bits; write data bits 15 to 31 are ignored (rtl/cpe_apb_regs.v, request_wdata)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["curve_data[46]", "curve_data[47]", "curve_data[48]", "curve_data[49]", "curve_data[50]", "curve_data[51]", "curve_data[52]", "curve_data[53]", "curve_data[54]", "curve_data[55]", "curve_data[56]", "curve_data[57]", "curve_data[58]", "curve_data[59]", "curve_data[60]", "curve_data[61]", "curve_data[62]", "curve_data[63]"]
+reason = "Bits 46 to 63 of the curve beat are reserved and ignored on input (specification section 2, Table 2)."
 
 # crossings
 [[crossing]]
