@@ -48,6 +48,11 @@ set macro_halo   1.08
 # per input.
 set book_channel 8.64
 
+# Stacked book SRAMs stand one M4 track apart. Abutted, the upper one's
+# lowest pin lay 48 nm from the lower one's M4 obstruction, against the
+# 72 nm that wide metal needs (4 markers in the slice's sign-off, run 19).
+set book_gap     0.048
+
 # Price engine between the two bank columns, emit and port logic above
 set engine_width 19.872
 set port_band    14.04
@@ -85,7 +90,7 @@ foreach lane {0 1} {
     }
     foreach inst $rams {column row} $slots {
         set offset [expr {$column eq "outer" ? 0 : $inner_offset}]
-        set y      [expr {$row * $book_height}]
+        set y      [expr {$row * ($book_height + $book_gap)}]
         if {$lane == 0} {
             place_in_core $inst $offset $y MY
         } else {
@@ -135,7 +140,7 @@ foreach lane {0 1} {
     }
     set x1 [expr {$x0 + $book_channel}]
     set y0 $core_y
-    set y1 [expr {$core_y + 2 * $book_height}]
+    set y1 [expr {$core_y + 2 * $book_height + $book_gap}]
     create_blockage -region [list $x0 $y0 $x1 $y1] -max_density 40
 }
 

@@ -38,16 +38,18 @@ set hold_margin  15
 set eco_hold_margin 5
 
 # Slew and load margins of repair_design, in percent of the limits. Run
-# 15 met every limit on global-route estimates and broke the slew limit
-# at 132 pins once extracted.
-set slew_margin 15
-set cap_margin  10
+# 15 met every limit on global-route estimates with margins of 15% and
+# 10%, and broke the slew limit at 132 pins once extracted (worst 117 ps,
+# 30% over the limit, at a driver's own output, run 19).
+set slew_margin 30
+set cap_margin  20
 
 # the slowest delay cells stay out of hold repair, as at the clock tree
 set hold_barred_cells {HB3xp67* HB4xp67*}
 
 # The router's 17th pass, its second on stubborn tiles, grew to 25.7 GB
-# and was killed for want of memory with 11 markers left (run 18). The
-# passes stop after the 15th.
-set detail_route_passes 15
+# and was killed for want of memory with 11 markers left (run 18), while
+# the top's stages ran beside it; alone, run 15 peaked at 11 GB. The
+# passes stop after the 25th.
+set detail_route_passes 25
 
