@@ -224,8 +224,10 @@ checks-bad: final
 	! CHECK_DB=$(BAD)/clock_trunk_low.odb CHECK_REPORT=$(BAD)/clock_layers.rpt \
 		$(OPENROAD_CHECK) checks/clock_layers.tcl > $(BAD)/clock_layers.log 2>&1
 	@net=$$(sed -n 's/^clock_trunk_low_net //p' $(BAD)/clock_trunk_low.log); \
-	grep -A1 -F "$$net " $(BAD)/clock_layers.rpt | grep -q "first below: M3" \
-		|| { echo "checks-bad: clock_layers missed the M3 wire on $$net"; exit 1; }
+	m3_length() { grep -F "$$net " $$1 | grep -o "M3 [0-9.]*" | awk '{print $$2} END {if (NR == 0) print 0}'; }; \
+	good=$$(m3_length $(CHECKS)/clock_layers.rpt); bad=$$(m3_length $(BAD)/clock_layers.rpt); \
+	awk -v good=$$good -v bad=$$bad 'BEGIN {exit !(bad >= good + 9.9)}' \
+		|| { echo "checks-bad: clock_layers missed the M3 wire on $$net ($$good um of M3 before, $$bad um after)"; exit 1; }
 	CASE_DB=$(BUILD)/7_final.odb CASE_OUT=$(BAD)/clock_tree_skewed.odb \
 		$(OPENROAD_CHECK) tests/cases/clock_tree_skewed.tcl > $(BAD)/clock_tree_skewed.log 2>&1
 	! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(BAD)/clock_tree_skewed.odb CHECK_SPEF=$(BUILD)/7_final.slow.spef \

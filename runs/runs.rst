@@ -49,4 +49,5 @@ stopped before that stage.
    19    2ec807d    slice     sign-off           +12.3        0               +6.5    0         4       7,188                19_slice_signoff
    20    8590515    top       detailed route     -261.7       -11,884         -180.3  0         0       --                   20_top_signoff
    20    91a6f31    top       sign-off           -254.4       --              -181.6  0         --      --                   20_top_signoff
+   21    8b4d74f    slice     sign-off           +10.2        0               +12.2   0         0       7,473                21_slice_rebuilt
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

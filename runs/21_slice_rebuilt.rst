@@ -1,0 +1,120 @@
+.. ===========================================================================
+.. 21_slice_rebuilt.rst : slice rebuilt with spaced book SRAMs
+.. ===========================================================================
+
+==============================================
+Run 21: slice rebuilt with spaced book SRAMs
+==============================================
+
+21.1 Changes
+============
+
+Run 19 left two open rows at the slice: four M4 spacing markers, one where
+each pair of stacked book SRAMs abutted, and 132 slew pins once extracted.
+The kit's SRAM puts its lowest pin (``rd_out[0]``) 48 nm above its bottom
+edge, and its LEF obstructs all of M4 over the macro, so abutted, the upper
+SRAM's pin lay 48 nm from the lower one's obstruction against the 72 nm
+that wide M4 needs (the technology LEF's spacing table). Commit 8b4d74f:
+
+- the upper book SRAM of each column stands one M4 track (48 nm) higher
+  (``book_gap`` in ``flow/cpe_slice/floorplan.tcl``), so that the gap is
+  96 nm and the pins stay on the tracks;
+- ``repair_design`` at global route keeps 30% of the slew limit and 20% of
+  the load limit in hand (15% and 10% before), since run 19's worst pin was
+  30% over the limit once extracted;
+- detailed routing stops after 25 passes (15 before), run alone;
+- the ECO's repair is left out by default (``ECO_REPAIR ?= 0``), as runs 19
+  and 20 were made; with it, a changed cell routes every signal net again.
+
+The slice was built from the floorplan with
+``make abstract LEVEL=cpe_slice THREADS=10``, from 11:05 to 14:08 (three
+hours, two and a half of them in detailed routing).
+
+21.2 Stages
+===========
+
+.. table:: Table 1. Slice stages, estimated parasitics up to routing
+
+   ============================  ==========  ==========  ============  ==========
+   Figure                        Placement   Tree        Global route  Extracted
+   ============================  ==========  ==========  ============  ==========
+   Cells                         45,161      49,182      51,583        51,583
+   Utilization, %                55.0        58.9        59.8          59.8
+   Setup WNS at SS, ps           +46.8       +0.7        -8.7          +1.7
+   Hold WNS at FF, ps            --          +1.3        +14.4         +7.5
+   Slew violations               --          52          98            39
+   Stage report skew, SS, ps     --          108.4       113.9         120.1
+   Overflow                      --          --          0             --
+   ============================  ==========  ==========  ============  ==========
+
+The extracted column is the ECO stage's report before its (left out)
+repair. Detailed routing ran all 25 passes, with these markers after each::
+
+   31078 8590 7361 1583 770 404 156 95 62 53 43 43 6 6 5 4 4 7 6 6 6 2 2 2 2 2
+
+The two markers left are M2 spacing on two clock leaf nets of the pending
+delta entries. Sign-off's routing check, which leaves out the router's
+false markers at its tiles' edges, found none.
+
+21.3 Sign-off
+=============
+
+``signoff run signoff/cpe_slice.toml -j 8 --record`` at 14:39 failed only
+on the pending row for the routing check, which nothing failed any more.
+With the row taken out, the second run (14:55 to 15:08) ended::
+
+   SIGNOFF OPEN cpe_slice (not signed off): 27 passed; open: electrical
+
+.. table:: Table 2. Slice sign-off figures, run 19 and run 21
+
+   ===================================  ==============  ==============
+   Figure                               Run 19          Run 21
+   ===================================  ==============  ==============
+   Setup slack, ps                      +12.3           +10.2
+   Hold slack, ps                       +6.5            +12.2
+   Power, mW                            94.8            94.9
+   Cell area, um2                       7,187.8         7,472.5
+   Wire length, um                      318,136         329,920
+   Slew, pins over 90 ps at SS          132             39
+   Routing markers                      4               0
+   ===================================  ==============  ==============
+
+Of the 39 slew pins at SS (40 report lines with the worst repeated), 25
+are logic cell pins, 7 register pins (scan inputs among them), 4 hold
+buffers' outputs, 2 long-wire buffers' and one placement buffer's. The
+worst is ``u_tables.g_pending[17].entry_inverted[12]_reg/SI`` at 120 ps,
+behind ``hold16014`` (119.8 ps at its output). Four pins at TT are over by
+less than 1 ps. The ECO's repair on the extracted database would take
+them, at the cost of a full detailed route (about two and a half hours);
+it was not run.
+
+21.4 Own checks
+===============
+
+``make checks LEVEL=cpe_slice`` on the finished database::
+
+   clock_layers: FAIL, 207 of 961 trunk nets below M5, 0 unrouted, 0 without CLOCK_1W2S
+   clock_tree: FAIL at slow, skew 48.9 ps, insertion 319.4 to 368.2 ps
+   clock_tree: PASS at fast, skew 38.5 ps, insertion 183.6 to 222.1 ps
+   vt_share: PASS, 1.2 % SLVT of 51583 cells, limit 28 %
+
+The balanced tree of run 14 brings the skew at SS from 105.3 ps (run 19)
+to 48.9 ps, 3.9 ps over the 45 ps target.
+
+``make checks-bad LEVEL=cpe_slice`` first failed: the trunk net that the
+fault case gives a 10 um M3 wire already had an M4 wire nearer its root on
+this database, so the report's first wire below M5 was that M4 one and
+the harness's match on "first below: M3" missed. The harness now compares
+the net's M3 length in the good and the faulted report (0.4 um before,
+10.4 um after), and every bad input was then rejected.
+
+The scan shift simulation passed on the finished netlist::
+
+   SCAN PASS 12 chains, 1996 cycles
+   scan: a length one flop too long was rejected, 185 s
+
+21.5 Views for the top
+======================
+
+The new LEF equals run 19's byte for byte, so the top's build on run 19's
+views keeps its macro shapes; its Liberty views differ in timing only.
