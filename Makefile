@@ -152,9 +152,12 @@ route: cts
 	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(call stage_command,route,6_route))
 
 # The last repairs, as an ECO on the routed database
-# ECO_REPAIR=0 leaves the repair out and passes the routed database on.
-# The setting is kept in a file among the stage's inputs.
-ECO_REPAIR ?= 1
+# ECO_REPAIR=0, the default, leaves the repair out and passes the routed
+# database on: a repair that changes a cell routes every signal net again
+# (about two hours at the slice), so both levels close slew and hold with
+# margins at global route. The setting is kept in a file among the stage's
+# inputs.
+ECO_REPAIR ?= 0
 
 eco: route
 	@mkdir -p $(BUILD)
@@ -221,8 +224,10 @@ checks-bad: final
 	! CHECK_DB=$(BAD)/clock_trunk_low.odb CHECK_REPORT=$(BAD)/clock_layers.rpt \
 		$(OPENROAD_CHECK) checks/clock_layers.tcl > $(BAD)/clock_layers.log 2>&1
 	@net=$$(sed -n 's/^clock_trunk_low_net //p' $(BAD)/clock_trunk_low.log); \
-	grep -A1 -F "$$net " $(BAD)/clock_layers.rpt | grep -q "first below: M3" \
-		|| { echo "checks-bad: clock_layers missed the M3 wire on $$net"; exit 1; }
+	m3_length() { grep -F "$$net " $$1 | grep -o "M3 [0-9.]*" | awk '{print $$2} END {if (NR == 0) print 0}'; }; \
+	good=$$(m3_length $(CHECKS)/clock_layers.rpt); bad=$$(m3_length $(BAD)/clock_layers.rpt); \
+	awk -v good=$$good -v bad=$$bad 'BEGIN {exit !(bad >= good + 9.9)}' \
+		|| { echo "checks-bad: clock_layers missed the M3 wire on $$net ($$good um of M3 before, $$bad um after)"; exit 1; }
 	CASE_DB=$(BUILD)/7_final.odb CASE_OUT=$(BAD)/clock_tree_skewed.odb \
 		$(OPENROAD_CHECK) tests/cases/clock_tree_skewed.tcl > $(BAD)/clock_tree_skewed.log 2>&1
 	! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(BAD)/clock_tree_skewed.odb CHECK_SPEF=$(BUILD)/7_final.slow.spef \
