@@ -118,3 +118,48 @@ The scan shift simulation passed on the finished netlist::
 
 The new LEF equals run 19's byte for byte, so the top's build on run 19's
 views keeps its macro shapes; its Liberty views differ in timing only.
+
+21.6 Top: the two quote outputs
+===============================
+
+Run 20's top failed equivalence at ``quote_data[33]`` and ``[60]``. The
+check (``signoff run --only equiv`` with its own ``--out``, on a copy of
+the top's configuration that names each stage's database) passed on
+``4_place.odb`` and failed on ``5_cts.odb``, ``6_route.odb`` and the
+final one. With the clock tree stage's script writing a database after the
+scan re-order and after the first ``repair_design`` (a debugging copy, not
+committed), it already failed after the re-order.
+
+The re-order moved each chain's tail to its new last flop by moving the
+first buffer input behind the ``scan_out`` port's buffer chain. On two
+chains, placement's repair had buffered the last hop on the same net as
+the quote port's outputs: ``out_data[33]_reg/QN`` drove ``wire1689``,
+``wire1688`` and ``wire1687``, whose output fed both ``quote_data[33]``'s
+inverter and the scan path. Moving ``wire1689/A`` to
+``skid_data[22]_reg/QN`` took the quote output along; ``wire1596`` of
+``quote_data[60]`` went to ``skid_data[72]_reg/QN`` the same way.
+
+``flow/common/scan_reorder.tcl`` now walks back from the port only while
+each net has one load, and moves the pin where the path meets a net with
+other loads or the flop. The same debugging run of the top's tree stage
+with the fix, on run 20's placed database, passed equivalence after the
+re-order and after the first repair::
+
+   PASS  equiv        6 of 6 items passed, 17 s
+
+The re-order counts were unchanged (5,339 flops on 10 chains, 2,686 hops
+between branches before and 525 after, 153 buffers removed). The top was
+not built again with the fix in this run, so its finished database, the
+gate-level runs and the scan shift simulation of the top still show run
+20's netlist.
+
+21.7 Top: configuration
+=======================
+
+On run 20's finished top, with its own ``--out`` each:
+
+- ``--only grid`` with the pdn stage's 639 bump feed points as
+  ``power.sources`` (339 on VDD, 300 on VSS, M9): PASS, 7 of 7 items;
+- ``--only structure`` with the 35 unread inputs listed (write data bits
+  15 to 31, which no register takes, and the curve beat's reserved bits 46
+  to 63): PASS apart from the pending row, which was then taken out.

@@ -66,6 +66,63 @@ foreach inst [$reorder_block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan-out tail
+# ----------------------------------------------------------------------------
+
+# Placement's repair can buffer a chain's last hop on a net that also feeds
+# logic, so that the port's buffers are the logic's too. The tail moves at
+# the first pin, going back from the port, whose net has other loads or is
+# driven by the flop: moving the whole buffer chain took the quote port's
+# output buffers of quote_data[33] and [60] along to other registers (run
+# 20). Returns the net and the pin to move.
+proc reorder_load_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc reorder_scan_tail {port_net} {
+    set net  $port_net
+    set load ""
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set load $bterm
+        }
+    }
+    while {[reorder_load_count $net] == 1} {
+        set driver [scan_driver $net]
+        if {$driver eq "" || [scan_is_bterm $driver]} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![scan_is_buffer [[$inst getMaster] getName]]} {
+            break
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set load $input
+        set net  [$input getNet]
+    }
+    return [list $net $load]
+}
+
+# ----------------------------------------------------------------------------
 # Order and stitch
 # ----------------------------------------------------------------------------
 
@@ -131,7 +188,7 @@ foreach index [scan_port_indices scan_out] {
 
     # the old chain's ends and scan nets, before any pin moves
     set head_net [[[lindex $order 0] findITerm SI] getNet]
-    lassign [scan_behind_buffers [[$reorder_block findBTerm "scan_out\[$index\]"] getNet]] tail_net driver tail_load
+    lassign [reorder_scan_tail [[$reorder_block findBTerm "scan_out\[$index\]"] getNet]] tail_net tail_load
     set old_nets {}
     foreach flop $order {
         dict set old_nets [[[$flop findITerm SI] getNet] getName] 1

@@ -9,15 +9,19 @@ in ASAP7 for the long-life grade at 1.1 GHz, as two levels: `cpe_slice`,
 hardened once and placed six times, and `cpe_top`, an L-shaped top that holds
 the curve store, the sequencer, the spines and the interfaces.
 
-![Routed cpe_slice, run 15](runs/cpe_slice_route.png)
+![Routed cpe_slice, run 21](runs/cpe_slice_route.png)
 
-The design is **not signed off**. The slice has a finished database, GDS,
-views and a whole `signoff run` (run 19), which ends open on 132 slew pins
-and 4 routing markers; it was finished from run 15's routed database with
-the ECO's repair left out. The top is routed with no router markers and
-finished (run 20), but its whole `signoff run` finds two quote outputs of
-the finished netlist that differ from the synthesized one, setup and hold
-misses of up to 254 ps and 182 ps, and the other open items below. The RTL
+The design is **not signed off**. The slice was rebuilt with its stacked
+book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
+checks, routing, DRC and LVS among them, and ends open on 39 slew pins at
+SS (worst 120 ps), with the ECO's repair left out. The top is routed with
+no router markers and finished (run 20) on the slice views of an earlier
+build, but its whole `signoff run` finds two quote outputs of the finished
+netlist that differ from the synthesized one, setup and hold misses of up
+to 254 ps and 182 ps, and the other open items below. The cause of the
+two outputs was found after run 20: the scan re-order moved the quote
+port's output buffers with the chain's tail (runs/21, section 21.6); the
+top has not been built again with the fix. The RTL
 is frozen at commit c076bec (specification, section 14). After the freeze,
 each quote merge node was given its own registered select per 16 data
 bits, because the placed top's worst setup path ran from its one select
@@ -32,28 +36,28 @@ measured figure, with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | signed off: setup slack +12.3 ps, extracted | runs/19, 2ec807d |
+| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.2 ps, extracted | runs/21, 8b4d74f |
 | Main clock, top | 909 ps | finished: WNS -254.4 ps in the flow's session; flat timing -210.5 ps | runs/20, 91a6f31 |
-| Hold at FF | met | slice signed off: +6.5 ps; top finished: -181.6 ps, no hold repair | runs/19, runs/20 |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top finished: -181.6 ps, no hold repair | runs/21, runs/20 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
-| Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 48,572 routed | runs/19 |
+| Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,583 routed | runs/21 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.15% of the L used at placement (runs/08) | runs/12, runs/08 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
-| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 105.3 ps at SS and 60.7 ps at FF against 45 ps (run 11's tree) | runs/19 |
-| Clock trunks, no wire below M5 | none | 166 of 604 trunk nets below M5 on the finished slice | runs/19, checks/clock_layers.tcl |
-| Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/19 |
+| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.9 ps at SS and 38.5 ps at FF against 45 ps | runs/21 |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice | runs/21, checks/clock_layers.tcl |
+| Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
 | Static IR drop, top share | 1.75% | 2.17% VDD, 2.27% VSS at the slice nodes, 0.87% and 1.14% at the top's cells (estimate) | runs/12 |
-| SLVT share | 28% | 0.4% of the slice's 48,572 cells | runs/19 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: 132 pins over at SS, worst 117.2 ps (ECO repair left out); top: 446 pins over | runs/19, runs/20 |
+| SLVT share | 28% | 1.2% of the slice's 51,583 cells | runs/21 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (ECO repair left out); top: 446 pins over | runs/21, runs/20 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: DRC and LVS pass, SIGNOFF OPEN (routing, electrical); top: LVS passes, equivalence and gate-level runs fail | runs/19, runs/20 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: routing, DRC and LVS pass, equivalence and gate-level runs fail | runs/21, runs/20 |
 
 
 ## Using it
@@ -114,14 +118,19 @@ seen to fail on a bad input under `tests/cases/`.
   routing; the ECO's repair was left out, which leaves 132 slew pins.
 - The ECO stage routes every signal net again when its repair changes a
   cell, because the router did not keep the routed wires (run 17).
-- Clock skew: the finished slice has the tree of run 11 (own check 105.3 ps
-  at SS against 45 ps; sign-off's clock checks pass). The balancing of run
-  14 has not been routed. The top's own check reads 873.8 ps over every
-  clock pin, pclk included (runs/20).
+- Clock skew: the finished slice has the balanced tree of run 14 (own
+  check 48.9 ps at SS against 45 ps; sign-off's clock checks pass, run 21).
+  The top's own check reads 873.8 ps over every clock pin, pclk included
+  (runs/20): its register tree arrives about 320 ps after its port
+  registers, which is where its hold misses lie.
+- The top's sign-off configuration takes its bump feed points as power
+  sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
+  stage writes and `make power-sources` copies; `make signoff` fails when
+  the two differ.
 - The clock rule is routed as double spacing at single width; the plan's
   double width breaks the kit's rectangle-only rule (run 11, specification
   section 10).
-- Static IR drop: the slice passes sign-off's check (run 19); the top's was
+- Static IR drop: the slice passes sign-off's check (run 21); the top's was
   not computed (runs/20).
 - Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
   for 5 and 17, and 19 only changes quote order and timing, which the
