@@ -163,3 +163,21 @@ On run 20's finished top, with its own ``--out`` each:
 - ``--only structure`` with the 35 unread inputs listed (write data bits
   15 to 31, which no register takes, and the curve beat's reserved bits 46
   to 63): PASS apart from the pending row, which was then taken out.
+
+21.8 Top: where the hold misses come from
+=========================================
+
+Run 20's worst hold path at SS runs from ``u_book_stage.bk_data[43]_reg``,
+on the south port root (clock at 637.6 ps), to
+``u_apb_bridge.response_data_clk[28]_reg`` on the register root (956.7 ps),
+-214.6 ps. The register root's branch to that flop passes three long-wire
+buffers, ``wire7174`` to ``wire7176``, ahead of its leaf buffer. Timed with
+placement parasitics on the debugging database of section 21.6 (after the
+tree and the re-order, before any repair), the same pair is already 250 ps
+apart at SS (618.4 ps and 869.1 ps), and the three buffers are there: they
+come from the tree builder's own repair of its long leaf wires
+(``-repair_clock_nets``, "Inserted 5 buffers in 2 nets"), after which the
+balance against the port roots counts the register root's mean, not its
+far sinks. These were read, not changed: the next tree of the top must
+bring such far registers onto a root of their own or balance them
+singly, before hold repair at the top is turned on again.
