@@ -164,6 +164,11 @@ On run 20's finished top, with its own ``--out`` each:
   15 to 31, which no register takes, and the curve beat's reserved bits 46
   to 63): PASS apart from the pending row, which was then taken out.
 
+The feed points come from ``flow/cpe_top/pdn_sources.tcl``, which now
+writes them as TOML too. The top's pdn stage, run again at 15:16 in a
+rebuild of the top on run 21's slice views, wrote a file identical to the
+committed copy ``signoff/cpe_top.power_sources.toml``.
+
 21.8 Top: where the hold misses come from
 =========================================
 
