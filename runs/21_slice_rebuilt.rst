@@ -162,7 +162,13 @@ On run 20's finished top, with its own ``--out`` each:
   ``power.sources`` (339 on VDD, 300 on VSS, M9): PASS, 7 of 7 items;
 - ``--only structure`` with the 35 unread inputs listed (write data bits
   15 to 31, which no register takes, and the curve beat's reserved bits 46
-  to 63): PASS apart from the pending row, which was then taken out.
+  to 63): PASS apart from the pending row, which was then taken out;
+- ``--only crossings`` with five entries: the APB bridge's two toggles as
+  synchronizers, the two reset crossings, the held request and the
+  response registers as qualified data (their structure was verified),
+  and the slices' constant quote bits 11 to 15 as static (taken on the
+  reason): 8 of 9 items, the ninth being the pending row, which was then
+  taken out.
 
 The feed points come from ``flow/cpe_top/pdn_sources.tcl``, which now
 writes them as TOML too. The top's pdn stage, run again at 15:16 in a

@@ -67,3 +67,28 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "outside reset pins, each sampled by its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_toggle_reg", "u_apb_bridge.acknowledge_toggle_reg"]
+reason = "APB bridge toggle handshake: the request toggle (pclk) and the acknowledge toggle (clk) each enter a two-stage synchronizer of the other clock (rtl/cpe_apb_bridge.v)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_bridge_reset.rst_n_reg", "u_pclk_reset_sync.stage2_reg"]
+reason = "each domain's reset reaches the other domain only through that domain's reset synchronizer (u_clk_reset_sync in pclk, u_pclk_reset_sync in clk)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.held_index[*]_reg", "u_apb_bridge.held_wdata[*]_reg", "u_apb_bridge.held_write_reg"]
+reason = "the held request is written with the request toggle and read in clk only while the synchronized toggle differs from the acknowledge (pending)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.response_data_clk[*]_reg", "u_apb_bridge.response_error_clk_reg"]
+reason = "the response registers change only with the acknowledge toggle and are taken into apb_prdata and apb_pslverr after the synchronized toggle ends the wait"
+
+[[crossing]]
+scheme = "static"
+from   = ["gen_slice[*].u_slice.qt_data[11]", "gen_slice[*].u_slice.qt_data[12]", "gen_slice[*].u_slice.qt_data[13]", "gen_slice[*].u_slice.qt_data[14]", "gen_slice[*].u_slice.qt_data[15]"]
+reason = "constant zero outputs of each slice, which its views give no timing arc: instrument bits 11 to 15 of the quote with at most eight slices (specification section 2, Table 5)"
