@@ -192,3 +192,22 @@ balance against the port roots counts the register root's mean, not its
 far sinks. These were read, not changed: the next tree of the top must
 bring such far registers onto a root of their own or balance them
 singly, before hold repair at the top is turned on again.
+
+21.9 Top: built again (in progress)
+===================================
+
+The top was started again from its floorplan at 15:16, in a build folder
+of its own, on run 21's slice views and with the fix of section 21.6
+(``make final LEVEL=cpe_top THREADS=6 -o slice-views`` at commit 1a4a522).
+Its tree stage ended with these figures (placement parasitics)::
+
+   cells                      26,881
+   setup_wns_slow_ps          -268.8
+   hold_wns_fast_ps           -114.3
+   skew_slow_ps               524.6
+   slew_violations            289
+
+and ``signoff run --only equiv`` on its ``5_cts.odb`` passed (6 of 6
+items). The tree is run 20's, so its skew and hold misses are those of
+section 21.8. Routing had started when this record was written; the top's
+finished database and its whole sign-off run are not part of this run.
