@@ -47,6 +47,12 @@ set_timing_derate -early 0.95       -net_delay
 # scan paths and the clock gates' test enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Instrument bits 11 to 15 of each slice's quote are constant zero with at
+# most eight slices (specification section 2, Table 5). The slice's views
+# give those outputs no timing arc, so their merge registers would be
+# unconstrained; the constant is stated here instead.
+set_case_analysis 0 [get_pins {gen_slice[*].u_slice/qt_data[11] gen_slice[*].u_slice/qt_data[12] gen_slice[*].u_slice/qt_data[13] gen_slice[*].u_slice/qt_data[14] gen_slice[*].u_slice/qt_data[15]}]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

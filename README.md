@@ -20,8 +20,11 @@ build, but its whole `signoff run` finds two quote outputs of the finished
 netlist that differ from the synthesized one, setup and hold misses of up
 to 254 ps and 182 ps, and the other open items below. The cause of the
 two outputs was found after run 20: the scan re-order moved the quote
-port's output buffers with the chain's tail (runs/21, section 21.6); the
-top has not been built again with the fix. The RTL
+port's output buffers with the chain's tail (runs/21, section 21.6). A
+rebuild of the top with the fix passes equivalence at its tree stage
+(section 21.9) and was not finished in run 21. The top's crossings, grid
+and structure checks pass on run 20's database with the entries added in
+run 21 (section 21.7). The RTL
 is frozen at commit c076bec (specification, section 14). After the freeze,
 each quote merge node was given its own registered select per 16 data
 bits, because the placed top's worst setup path ran from its one select
