@@ -169,6 +169,12 @@ On run 20's finished top, with its own ``--out`` each:
   and the slices' constant quote bits 11 to 15 as static (taken on the
   reason): 8 of 9 items, the ninth being the pending row, which was then
   taken out.
+- ``--only constrained,sdc,exceptions`` with the slices' constant quote
+  bits 11 to 15 held at 0 by ``set_case_analysis`` in both top SDCs: sdc
+  PASS (23 of 23), exceptions PASS, constrained OPEN with 18 unconstrained
+  endpoints in each mode (``skid_data[8]`` to ``[10]`` of the six local
+  merge nodes, timed in no mode), down from 48; 1,916 s at 4 threads. Their
+  cause was not traced.
 
 The feed points come from ``flow/cpe_top/pdn_sources.tcl``, which now
 writes them as TOML too. The top's pdn stage, run again at 15:16 in a
