@@ -164,4 +164,4 @@ seen to fail on a bad input under `tests/cases/`.
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
 - Flat timing across both levels, the clock layer report and the clock tree
   check have run only on placed databases so far (runs/08).
-- `make check` took about 16 minutes on a clean clone at c0209e8, with 15 steps passed.
+- `make check` took about 14 minutes on a clean clone at 8c6e948, with 15 steps passed.
