@@ -99,9 +99,12 @@ set_output_delay {*}$pclk_outside -min 0    $apb_outputs
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# The tester holds the scan ports still in functional operation. Each gets
-# half a period of its chain's clock, which leaves room for the wires to
-# the slices. The last chain holds the pclk registers.
+# The tester holds the scan ports still in functional operation. The clk
+# chains take the budget of the top's other ports, 320 ps outside (the
+# floor that signoff/cpe_top.toml sets for them), so that the wire from a
+# port to its slice and the slice's own 250 ps budget for scan_in (300 ps
+# for scan_out) fit in the period. The last chain holds the pclk registers
+# and keeps half a pclk period.
 set pclk_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set clk_scan_in  {}
 set clk_scan_out {}
@@ -110,9 +113,9 @@ for {set chain 0} {$chain < $pclk_chain} {incr chain} {
     lappend clk_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$clk_outside  -max 455  [get_ports [concat scan_en $clk_scan_in]]
+set_input_delay  {*}$clk_outside  -max 320  [get_ports [concat scan_en $clk_scan_in]]
 set_input_delay  {*}$clk_outside  -min 0    [get_ports [concat scan_en $clk_scan_in]]
-set_output_delay {*}$clk_outside  -max 455  [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside  -max 320  [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside  -min 0    [get_ports $clk_scan_out]
 set_input_delay  {*}$pclk_outside -max 5000 [get_ports "scan_in\[$pclk_chain\]"]
 set_input_delay  {*}$pclk_outside -min 0    [get_ports "scan_in\[$pclk_chain\]"]
