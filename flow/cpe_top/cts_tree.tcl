@@ -2,23 +2,11 @@
 # cts_tree.tcl : top clock tree balanced against the slices
 # ============================================================================
 
+source flow/cpe_top/cts_procs.tcl
+
 # ----------------------------------------------------------------------------
 # Slice insertion from its views
 # ----------------------------------------------------------------------------
-
-# The slice's Liberty gives the delay of its own tree from the clk pin to
-# its registers as min and max clock tree path arcs, rise first.
-proc slice_clock_tree_path {library kind} {
-    set channel [open $library]
-    set text    [read $channel]
-    close $channel
-    set start   [string first {pin("clk")} $text]
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {$start < 0 || ![regexp -start $start $pattern $text -> value]} {
-        error "cts: no $kind on the clk pin of $library"
-    }
-    return $value
-}
 
 set slice_insertion {}
 foreach corner {slow fast} {
@@ -86,26 +74,6 @@ set trunk_step   130.0
 set rule [[$db getTech] findNonDefaultRule $clock_rule]
 if {$rule eq "NULL"} {
     error "cts: the technology has no rule $clock_rule"
-}
-
-# A buffer at (x, y) dbu driven by driver_net; returns its output net
-proc add_clock_buffer {name master x y driver_net} {
-    set inst [odb::dbInst_create $::block $master $name]
-    $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_clk]
-    $net setSigType CLOCK
-    $net setNonDefaultRule $::rule
-    [$inst findITerm A] connect $driver_net
-    [$inst findITerm Y] connect $net
-    lappend ::trunk $inst
-    return $net
-}
-
-# Moves a pin to another net
-proc move_pin {iterm net} {
-    $iterm disconnect
-    $iterm connect $net
 }
 
 # ----------------------------------------------------------------------------
@@ -324,9 +292,92 @@ dict for {side registers} $port_groups {
         [llength $movable] $side $gates]
 }
 
+# ----------------------------------------------------------------------------
+# Register regions
+# ----------------------------------------------------------------------------
+
+# From the register root alone, the tree builder's tree spans the whole
+# spine, and at global route its nets came out longer than estimated: one
+# net between two of its levels took 101 ps for 33 on a detour, and the
+# registers at the spine's ends came 110 ps after the top's mean (run 22,
+# on the database of run 21's rebuild of the top). Registers and clock
+# gates over region_span um from the corner along the spine or the column
+# therefore hang on a root of their own at the middle of their stretch,
+# fed by a chain of trunk buffers from the top root, one chain for each
+# arm, and the tree builder builds short trees below those roots. Each
+# region root is then balanced like the port roots.
+set region_span 200.0
+set region_offset [expr {6.0 * $um}]
+set region_sinks {}
+foreach iterm [$register_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set dx  [expr {([$box xMin] + [$box xMax]) / 2 - $corner_x}]
+    set dy  [expr {([$box yMin] + [$box yMax]) / 2 - $corner_y}]
+    if {abs($dy) <= abs($dx)} {
+        set arm      [expr {$dx < 0 ? "west" : "east"}]
+        set distance [expr {abs($dx)}]
+    } else {
+        set arm      [expr {$dy < 0 ? "south" : "north"}]
+        set distance [expr {abs($dy)}]
+    }
+    set index [expr {int($distance / ($region_span * $um))}]
+    if {$index > 0} {
+        dict lappend region_sinks $arm [list $index $distance $iterm]
+    }
+}
+
+set region_roots {}
+dict for {arm entries} $region_sinks {
+    set sign [expr {$arm in {west south} ? -1 : 1}]
+    set regions {}
+    foreach entry $entries {
+        lassign $entry index distance iterm
+        dict lappend regions $index [list $distance $iterm]
+    }
+    set net     $top_net
+    set reached 0.0
+    set step_num 0
+    foreach index [lsort -integer [dict keys $regions]] {
+        set members [dict get $regions $index]
+        set middle  [expr {[tcl::mathop::+ {*}[lsearch -all -inline -index 0 -subindices $members *]] / double([llength $members])}]
+        if {$middle > $reached + 1} {
+            set steps [expr {int(ceil(($middle - $reached) / ($trunk_step * $um)))}]
+            for {set step 1} {$step <= $steps} {incr step} {
+                set along [expr {$reached + ($middle - $reached) * double($step) / $steps}]
+                if {$arm in {west east}} {
+                    set at [list [expr {$corner_x + $sign * $along}] [expr {$corner_y - $region_offset}]]
+                } else {
+                    set at [list [expr {$corner_x - $region_offset}] [expr {$corner_y + $sign * $along}]]
+                }
+                set net [add_clock_buffer clock_region_${arm}_chain_[incr step_num] $trunk_buffer {*}$at $net]
+            }
+            set reached $middle
+        }
+        set region ${arm}_$index
+        if {$arm in {west east}} {
+            set at [list [expr {$corner_x + $sign * $middle}] [expr {$corner_y + $region_offset}]]
+        } else {
+            set at [list [expr {$corner_x + $region_offset}] [expr {$corner_y + $sign * $middle}]]
+        }
+        set region_net [add_clock_buffer clock_region_${region}_root $trunk_buffer {*}$at $net]
+        dict set region_roots $region [$block findInst clock_region_${region}_root]
+        foreach member $members {
+            move_pin [lindex $member 1] $region_net
+        }
+        puts [format "cts: region %s, %d clock pins, root %.1f um from the corner" \
+            $region [llength $members] [expr {$middle / double($um)}]]
+    }
+}
+
 # Branches of each root before the tree: its own registers, and the
 # registers behind each clock gate on it
 set root_of_net [dict create [$register_net getName] register]
+dict for {region root} $region_roots {
+    dict set root_of_net [[[$root findITerm Y] getNet] getName] $region
+}
 dict for {side root} $port_roots {
     dict set root_of_net [[[$root findITerm Y] getNet] getName] $side
 }
@@ -372,6 +423,9 @@ set tree_roots [list [$register_net getName] [[[$block findBTerm pclk] getNet] g
 dict for {side root} $port_roots {
     lappend tree_roots [[[$root findITerm Y] getNet] getName]
 }
+dict for {region root} $region_roots {
+    lappend tree_roots [[[$root findITerm Y] getNet] getName]
+}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set gated [[$inst findITerm GCLK] getNet]
@@ -414,58 +468,6 @@ puts "cts: $clock_rule on $ruled_nets clock nets"
 # Balance against the slices' insertion
 # ----------------------------------------------------------------------------
 
-# Arrival of a clock's rising edge at a pin, in one scene, early or late
-proc clock_arrival {pin scene side {clock clk}} {
-    set vertex  [lindex [$pin vertices] 0]
-    set found   ""
-    set paths   [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> path_scene path_clock]
-            && $path_scene eq $scene && $path_clock eq $clock} {
-            set arrival [expr {1e12 * [$path arrival]}]
-            set found   [expr {$found eq "" ? $arrival : ($side eq "max" ? max($found, $arrival) : min($found, $arrival))}]
-        }
-    }
-    $paths finish
-    return $found
-}
-
-proc mean_arrival {pin scene} {
-    set early [clock_arrival $pin $scene min]
-    set late  [clock_arrival $pin $scene max]
-    if {$early eq "" || $late eq ""} {
-        error "cts: no clk arrival at [get_full_name $pin] at the $scene corner"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-# mean of the top's clk registers, as the port budgets take it
-proc top_register_mean {scene} {
-    return [mean_clock_arrival clk $scene]
-}
-
-# mean of a list of register clock pins
-proc pins_mean {pins scene} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [mean_arrival $pin $scene]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-# count buffers in series ahead of a trunk buffer's input, beside it
-proc add_delay {name count inst {pin A}} {
-    set input [$inst findITerm $pin]
-    set net   [$input getNet]
-    set box   [$inst getBBox]
-    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
-    for {set index 1} {$index <= $count} {incr index} {
-        set net [add_clock_buffer ${name}_$index $::tap_buffer $x [expr {[$box yMin] + 0.54 * $::um * ($index % 2 ? 1 : -1)}] $net]
-    }
-    move_pin $input $net
-}
-
 # Each slice's registers should see the edge when the top's do on
 # average, at the slow corner: tap arrival plus the slice's mean tree
 # equals the top's mean. One short buffer stage is the unit, measured
@@ -493,49 +495,10 @@ proc slice_offsets {} {
 # Gated branches and port registers to the mean
 # ----------------------------------------------------------------------------
 
-# mean latency of a list of pins at both corners
-proc branch_means {pins} {
-    return [list [pins_mean $pins slow] [pins_mean $pins fast]]
-}
-
-# stages that bring a branch nearest its target at both corners
-proc best_stages {late_slow late_fast} {
-    global stage_slow stage_fast
-    set best       0
-    set best_error Inf
-    for {set count 0} {$count <= 40} {incr count} {
-        set error [expr {max(abs($late_slow - $count * $stage_slow), abs($late_fast - $count * $stage_fast))}]
-        if {$error < $best_error} {
-            set best       $count
-            set best_error $error
-        }
-    }
-    return $best
-}
-
 # A stage's delay at both corners, from the chains added so far
 set stage_slow 16.0
 set stage_fast 10.0
 set chains     {}
-proc measure_stages {} {
-    global chains stage_slow stage_fast
-    if {[llength $chains] == 0} {
-        return
-    }
-    set slow_sum 0.0
-    set fast_sum 0.0
-    set count    0
-    foreach chain $chains {
-        lassign $chain first_pin last_pin stages
-        foreach scene {slow fast} {
-            set span [expr {[mean_arrival [get_pins $last_pin] $scene] - [mean_arrival [get_pins $first_pin] $scene]}]
-            set ${scene}_sum [expr {[set ${scene}_sum] + $span}]
-        }
-        incr count $stages
-    }
-    set stage_slow [expr {$slow_sum / $count}]
-    set stage_fast [expr {$fast_sum / $count}]
-}
 
 proc settle {} {
     global_connect
@@ -597,6 +560,9 @@ dict for {gate root} $gate_root {
 }
 
 proc root_instance {root} {
+    if {[dict exists $::region_roots $root]} {
+        return [[dict get $::region_roots $root] getName]
+    }
     return [expr {$root eq "register" ? "clock_register_root" : "clock_port_${root}_root"}]
 }
 
