@@ -28,6 +28,17 @@ set setup_repair_options {}
 set cap_margin  0
 set eco_hold_margin 0
 source flow/$level/route.tcl
+# The ECO's parasitics are extracted, so a level may repair with smaller
+# margins here than at global route, in its own eco.tcl
+if {[file exists flow/$level/eco.tcl]} {
+    source flow/$level/eco.tcl
+}
+if {![info exists eco_slew_margin]} {
+    set eco_slew_margin $slew_margin
+}
+if {![info exists eco_cap_margin]} {
+    set eco_cap_margin $cap_margin
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -78,7 +89,7 @@ foreach inst [$block getInsts] {
 # database passes on as it is.
 global_route -start_incremental
 if {$::env(FLOW_ECO_REPAIR)} {
-    repair::electrical -slew_margin $slew_margin -cap_margin $cap_margin
+    repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
     set_dont_use $hold_barred_cells
     if {$hold_repair} {
@@ -98,9 +109,12 @@ if {$::env(FLOW_ECO_REPAIR)} {
 # this block. With no cell changed it still found 4,533 markers a third
 # of the way through its first pass, and with 322 cells changed and the
 # wires of 9,795 nets around them removed it found 400,559 there (run
-# 17). When the repair changes any cell, every signal net is therefore
-# routed again, on the route stage's guides and on new ones for the nets
-# that the repair changed.
+# 17). Removing only the wires of the nets that the repair touched (40
+# cells and 75 nets at the slice) went no better: the router took up
+# every net again and counted 717,588 markers at 30% of its first pass
+# (run 22). When the repair changes any cell, every signal net is
+# therefore routed again, on the route stage's guides and on new ones for
+# the nets that the repair changed.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -1,0 +1,9 @@
+# ============================================================================
+# eco.tcl : pricing slice ECO settings
+# ============================================================================
+
+# The ECO repairs on extracted parasitics, where run 21 left 39 pins over
+# the slew limit at SS, worst 120 ps. The global route's margins of 30%
+# and 20% are for estimates; here a 10% margin aims at 81 ps.
+set eco_slew_margin 10
+set eco_cap_margin  10
