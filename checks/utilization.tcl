@@ -53,9 +53,16 @@ proc overlap {box x0 y0 x1 y1} {
 set cell_area  0.0
 set block_area 0.0
 set blocks     {}
+set fill_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size   [expr {[$master getWidth] * double([$master getHeight]) / $um / $um}]
+    # filler cells of the final stage are no logic: a finished database
+    # counts as its routed one does
+    if {[string match FILLER* [$master getName]]} {
+        incr fill_count
+        continue
+    }
     if {[$master isBlock]} {
         set block_area [expr {$block_area + $size}]
         lappend blocks $inst
@@ -71,7 +78,7 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [area [$row getBBox]]}]
 }
 verdict rows [expr {$row_area > 0 && $cell_area > 0}] \
-    [format "%.1f um2 of rows, %.1f um2 of cells" $row_area $cell_area]
+    [format "%.1f um2 of rows, %.1f um2 of cells, %d filler cells left out" $row_area $cell_area $fill_count]
 if {$row_area <= 0 || $cell_area <= 0} {
     finish
 }
