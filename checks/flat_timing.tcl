@@ -154,9 +154,20 @@ foreach line [split $annotation \n] {
         set section partial
         set partial $count
     } elseif {$section eq "full" && [regexp {^ (\S.*)$} $line -> name]} {
-        set pin [get_pins -quiet $name]
-        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        # a driver is a cell's output pin, or a top input port, whose net
+        # takes the port's name
+        set pin  [get_pins -quiet $name]
+        set port [expr {[llength $pin] ? "" : [get_ports -quiet $name]}]
+        if {[llength $pin]} {
+            set net [get_nets -quiet -of_objects $pin]
+        } elseif {[llength $port]} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net ""
+        }
+        if {[llength $port] && [llength $net] == 0} {
+            incr floating
+        } elseif {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
             incr floating
         } else {
             incr unannotated
