@@ -95,15 +95,18 @@ if {[llength $slices] == 0} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# one read of the slice's SPEF under each copy, then the top's
-foreach slice $slices {
-    if {[catch {read_spef -path $slice $slice_dir/$stage.$corner.spef} message]} {
-        verdict spef 0 "$slice: $message"
-        finish
-    }
+# The timer does not join a slice's SPEF, read under one copy, to the
+# top's across the slice's pins, so checks/flat_spef.py writes one SPEF of
+# the whole design with the slices' port nets joined in, and that is read.
+set flat_spef $report_dir/flat_${corner}.spef
+if {[catch {exec python3 checks/flat_spef.py $top_dir/$stage.$corner.spef \
+                 $slice_dir/$stage.$corner.spef $flat_spef} message]} {
+    verdict spef 0 "flat_spef.py: $message"
+    finish
 }
-if {[catch {read_spef $top_dir/$stage.$corner.spef} message]} {
-    verdict spef 0 "top: $message"
+puts "      spef               $message"
+if {[catch {read_spef $flat_spef} message]} {
+    verdict spef 0 "flat SPEF: $message"
     finish
 }
 
@@ -165,9 +168,12 @@ foreach line [split $annotation \n] {
         } else {
             set net ""
         }
-        if {[llength $port] && [llength $net] == 0} {
+        # a driver on no net, or on a net without loads, is left out
+        if {[llength $pin] + [llength $port] == 0} {
+            incr unannotated
+        } elseif {$net eq "" || $net eq "NULL"} {
             incr floating
-        } elseif {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
             incr floating
         } else {
             incr unannotated
