@@ -54,6 +54,19 @@ write_spef $build_dir/6_eco_input.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_eco_input.spef
 }
+
+# The SDC was read with the database, before any parasitics, so its port
+# budgets counted from the register nearest the mean of wireless clock
+# arrivals. Read again on the extracted parasitics, they count from the
+# register that sign-off takes. Run 22's first ECO of the top, without
+# this, mended hold misses of the book_data ports that the wrong reference
+# made, and broke their setup by 204 ps. The SDC's output loads come
+# after the parasitics then, so these are read once more.
+finish_setup
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_eco_input.spef
+}
 stage_report::figures eco_before $report_dir/6_eco_before.rpt
 
 # ----------------------------------------------------------------------------
@@ -94,6 +107,10 @@ if {$::env(FLOW_ECO_REPAIR)} {
     set_dont_use $hold_barred_cells
     if {$hold_repair} {
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+        # Hold buffers take over drivers' loads, as at the tree stage: 250
+        # slew pins of the top became 415 without this (run 22)
+        repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
     }
     detailed_placement
     check_placement -verbose
