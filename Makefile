@@ -152,12 +152,13 @@ route: cts
 	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(call stage_command,route,6_route))
 
 # The last repairs, as an ECO on the routed database
-# ECO_REPAIR=0, the default, leaves the repair out and passes the routed
-# database on: a repair that changes a cell routes every signal net again
-# (about two hours at the slice), so both levels close slew and hold with
-# margins at global route. The setting is kept in a file among the stage's
-# inputs.
-ECO_REPAIR ?= 0
+# ECO_REPAIR=0 leaves the repair out and passes the routed database on: a
+# repair that changes a cell routes every signal net again (about two
+# hours at the slice, 30 minutes at the top). The slice closes slew and
+# hold with margins at global route and leaves it out by default; the top
+# repairs hold in its ECO by default (run 22). The setting is kept in a
+# file among the stage's inputs.
+ECO_REPAIR ?= $(if $(filter cpe_top,$(LEVEL)),1,0)
 
 eco: route
 	@mkdir -p $(BUILD)
