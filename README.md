@@ -14,23 +14,20 @@ the curve store, the sequencer, the spines and the interfaces.
 The design is **not signed off**. The slice was rebuilt with its stacked
 book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
 checks, routing, DRC and LVS among them, and ends open on 39 slew pins at
-SS (worst 120 ps), with the ECO's repair left out. The top is routed with
-no router markers and finished (run 20) on the slice views of an earlier
-build, but its whole `signoff run` finds two quote outputs of the finished
-netlist that differ from the synthesized one, setup and hold misses of up
-to 254 ps and 182 ps, and the other open items below. The cause of the
-two outputs was found after run 20: the scan re-order moved the quote
-port's output buffers with the chain's tail (runs/21, section 21.6). A
-rebuild of the top with the fix passes equivalence at its tree stage
-(section 21.9) and was not finished in run 21. The top's crossings, grid
-and structure checks pass on run 20's database with the entries added in
-run 21 (section 21.7). The RTL
+SS (worst 120 ps), with the ECO's repair left out; an ECO that routes it
+again was started and stopped unfinished in run 22. The top was built
+again in run 22 on run 21's slice views, with the scan re-order fix of
+run 21 and a clock tree split into register regions along the L, and
+finished after an ECO that repairs hold on its extracted parasitics. Its
+whole `signoff run` is given under Targets and results and in
+runs/22_top_regions.rst: equivalence with the RTL, the gate-level runs,
+crossings, grid, LVS and TOP_SIGNOFF_SUMMARY. The RTL
 is frozen at commit c076bec (specification, section 14). After the freeze,
 each quote merge node was given its own registered select per 16 data
 bits, because the placed top's worst setup path ran from its one select
 (runs/13, section 13.4).
 
-![Routed cpe_top with six slices, run 20](runs/cpe_top_route.png)
+![Routed cpe_top with six slices, run 22](runs/cpe_top_route.png)
 
 ## Targets and results
 
