@@ -209,6 +209,10 @@ its own, with 10% slew and load margins (``flow/cpe_slice/eco.tcl``):
 22.8 Own checks
 ===============
 
+- On the finished top of section 22.6 the utilization check passes (52.59%
+  of the L, 5,200.5 um2 of cells, row density 3.83%) and so does the
+  channel check (widest plain channel 10.824 um).
+
 - ``checks/utilization.tcl`` counted the final stage's filler cells as
   logic and read 100% of the top's rows as used (runs/20). It now leaves
   out FILLER cells: on run 20's finished top, 5,260.1 um2 of cells, 52.61%
@@ -226,3 +230,39 @@ its own, with 10% slew and load margins (``flow/cpe_slice/eco.tcl``):
   net's own node), and the check reads that. On run 20's top with run 21's
   slice: 0 unannotated and 0 partially annotated drivers, setup in func at
   SS -206.0 ps (-210.5 before), 54 s for the SPEF (commit cf2359e).
+
+22.9 Sign-off of the finished top
+=================================
+
+``signoff run signoff/cpe_top.toml -j 6 --record`` on the ECO's finished
+top (e1ba291's flow, run 21's slice views), 19:47 onward. A first attempt
+at 17:58, beside two routers, was killed for want of memory (its Python
+process held 18.9 GB), and a second on the top without the ECO was
+stopped after gate-level runs to make room for this one. The tool's lines,
+with the pending rows as they then stood::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+         slew/func/SS: 280 pins over; worst u_spine.gen_slot[5].u_final.q[42]_reg/D 0.3447 ns
+   OPEN  slack        24 of 30 items passed
+         setup/func/SS: -0.1242 ns, scan_in[27] to gen_slice[2].u_slice/scan_in[3]; 60 of 11867 endpoints miss
+         hold/func/FF: -0.00832 ns, book_data[11] to u_book_stage.bk_data[11]_reg/D; 6 of 11863 endpoints miss
+   PASS  corners      11 of 11 items passed
+   OPEN  clocks       14 of 16 items passed
+         slew/func/TT: 183.25 ps (at most 60), u_clk_reset_sync.stage2_reg/CLK; 96 of 5339 pins over
+   OPEN  constrained  17 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          23 of 23 items passed
+
+``macros`` (7 of 8), ``power`` (4 of 5) and ``ir`` (2 of 3) failed only on
+their stale pending rows, which were then removed; the static drop was
+0.48% on VDD and 0.57% on VSS against 1.75%. Against run 20: setup -294.5
+to -124.2 ps (246 to 60 endpoints), hold -214.7 ps over 888 endpoints to
+-8.3 ps over 6, and the port registers now within sign-off's limit of
+their mean. REST_OF_RUN

@@ -50,4 +50,9 @@ stopped before that stage.
    20    8590515    top       detailed route     -261.7       -11,884         -180.3  0         0       --                   20_top_signoff
    20    91a6f31    top       sign-off           -254.4       --              -181.6  0         --      --                   20_top_signoff
    21    8b4d74f    slice     sign-off           +10.2        0               +12.2   0         0       7,473                21_slice_rebuilt
+   22    5b5534c    top       clock tree         -124.3       -1,549          -108.8  --        --      --                   22_top_regions
+   22    5b5534c    top       detailed route     -149.7       -2,897          -90.0   0         0       5,057                22_top_regions
+   22    e1ba291    top       ECO, hold repair   -137.4       -3,688          -33.7   0         0       5,201                22_top_regions
+   22    e1ba291    top       sign-off           -124.2       --              -8.3    0         --      --                   22_top_regions
+   22    ef0e0f0    slice     ECO, stopped       --           --              --      --        --      --                   22_top_regions
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

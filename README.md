@@ -37,27 +37,27 @@ measured figure, with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.2 ps, extracted | runs/21, 8b4d74f |
-| Main clock, top | 909 ps | finished: WNS -254.4 ps in the flow's session; flat timing -210.5 ps | runs/20, 91a6f31 |
-| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top finished: -181.6 ps, no hold repair | runs/21, runs/20 |
+| Main clock, top | 909 ps | sign-off setup -124.2 ps in func at SS over 60 endpoints: clk scan ports into the middle slices, then `quote_ready` into the quote port's clock gate (-94.6 ps) and the west book spine into a slice (-94.3 ps); flat timing with the stitched SPEF -206.0 ps on run 20's top and run 21's slice; not yet run on run 22's top | runs/22, e1ba291 |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: -8.3 ps over 6 endpoints after the ECO's hold repair (-214.7 ps over 888 in run 20) | runs/21, runs/22 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
 | Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,583 routed | runs/21 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
-| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.15% of the L used at placement (runs/08) | runs/12, runs/08 |
+| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.59% of the L used on the finished top, fill left out | runs/12, runs/22 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
 | Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.9 ps at SS and 38.5 ps at FF against 45 ps | runs/21 |
 | Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice | runs/21, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
-| Static IR drop, top share | 1.75% | 2.17% VDD, 2.27% VSS at the slice nodes, 0.87% and 1.14% at the top's cells (estimate) | runs/12 |
+| Static IR drop, top share | 1.75% | sign-off IR check passes: 0.48% VDD, 0.57% VSS from the bump feed points (slice power from its views, an estimate) | runs/22 |
 | SLVT share | 28% | 1.2% of the slice's 51,583 cells | runs/21 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (ECO repair left out); top: 446 pins over | runs/21, runs/20 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (ECO repair left out); top: 280 pins over at SS, worst 344.7 ps, and 96 clock pins over 60 ps at TT | runs/21, runs/22 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: routing, DRC and LVS pass, equivalence and gate-level runs fail | runs/21, runs/20 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: TOP_WHOLE_FIG | runs/21, runs/22 |
 
 
 ## Using it
@@ -106,23 +106,33 @@ seen to fail on a bad input under `tests/cases/`.
 
 ## Open items
 
-- Top equivalence: `quote_data[33]` and `quote_data[60]` of the finished
-  top differ from the synthesized netlist, and 12 gate-level runs fail on
-  it (runs/20). The cause, one of the flow's netlist edits after synthesis,
-  was not found. Power and IR drop of the top could not be computed.
-- Top timing: setup -254.4 ps and hold -181.6 ps in the flow's session;
-  hold repair did not finish on the top and is off there (runs/16), and the
-  clock nets of the top are routed without the clock rule (runs/18).
-- Slice: finished from run 15's routed database, with run 11's tree, since
-  the rebuilt slice of run 18 was killed for want of memory in detailed
-  routing; the ECO's repair was left out, which leaves 132 slew pins.
+- Top timing (runs/22): setup misses at SS in functional mode run from the
+  clk chains' scan ports at the spine's ends into the middle slices'
+  `scan_in` (320 ps outside, about 330 ps of wire, the slice's 250 ps
+  inside), from `quote_ready` into the quote port's clock gate, and from
+  the west book spine's last stage into a slice. The
+  tester holds the scan ports still in that mode; a false path with a
+  proof or ports beside the middle slices are the two ways left. Hold
+  misses 6 endpoints by up to 8.3 ps at FF on the book ports.
+- Top slew: 280 pins over the limit at SS after the ECO (hold buffers and
+  long top wires), and 96 clock pins over 60 ps at TT; the ECO's repair
+  runs before its full re-route, which moves the parasitics again.
+- The route stage reads the SDC with the database, before any parasitics,
+  so its port budgets count from the register nearest a mean of wireless
+  clock arrivals; the ECO reads it again on extracted parasitics (run 22),
+  the route stage does not yet.
+- Slice: the ECO's repair is left out (39 slew pins); an ECO that routes
+  it again was stopped unfinished in run 22. The slice's ECO and tree
+  stages were built before later edits of `flow/common/eco.tcl` and
+  `flow/common/scan_reorder.tcl` (which the slice does not use), so `make`
+  runs them again from the committed files.
 - The ECO stage routes every signal net again when its repair changes a
-  cell, because the router did not keep the routed wires (run 17).
+  cell: the router took up every net and reached 717,588 markers when only
+  the touched nets lost their wires (runs/22).
 - Clock skew: the finished slice has the balanced tree of run 14 (own
   check 48.9 ps at SS against 45 ps; sign-off's clock checks pass, run 21).
-  The top's own check reads 873.8 ps over every clock pin, pclk included
-  (runs/20): its register tree arrives about 320 ps after its port
-  registers, which is where its hold misses lie.
+  The top's port registers now lie within sign-off's limit of their mean
+  (runs/22).
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
   stage writes and `make power-sources` copies; `make signoff` fails when
@@ -130,8 +140,8 @@ seen to fail on a bad input under `tests/cases/`.
 - The clock rule is routed as double spacing at single width; the plan's
   double width breaks the kit's rectangle-only rule (run 11, specification
   section 10).
-- Static IR drop: the slice passes sign-off's check (run 21); the top's was
-  not computed (runs/20).
+- Static IR drop: both levels pass sign-off's check (runs 21 and 22); the
+  top's figure takes the slices' power from their views, an estimate.
 - Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
   for 5 and 17, and 19 only changes quote order and timing, which the
   interface leaves free. They are listed with their analysis in the bench's
@@ -159,6 +169,7 @@ seen to fail on a bad input under `tests/cases/`.
   exclude that.
 - Cell counts stand above the plan: slice 38,397 synthesized against 26,000
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
-- Flat timing across both levels, the clock layer report and the clock tree
-  check have run only on placed databases so far (runs/08).
+- Flat timing now reads one stitched SPEF of both levels (runs/22); the
+  scan shift simulation of the top last ran on run 20's netlist: the run on
+  run 22's netlist was stopped for want of memory beside the sign-off run.
 - `make check` took about 14 minutes on a clean clone at 8c6e948, with 15 steps passed.
