@@ -265,4 +265,5 @@ their stale pending rows, which were then removed; the static drop was
 0.48% on VDD and 0.57% on VSS against 1.75%. Against run 20: setup -294.5
 to -124.2 ps (246 to 60 endpoints), hold -214.7 ps over 888 endpoints to
 -8.3 ps over 6, and the port registers now within sign-off's limit of
-their mean. REST_OF_RUN
+their mean. The run's DRC and routing checks were still running (646 of
+775 DRC windows done at 21:52) when this record was written.

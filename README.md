@@ -21,7 +21,10 @@ run 21 and a clock tree split into register regions along the L, and
 finished after an ECO that repairs hold on its extracted parasitics. Its
 whole `signoff run` is given under Targets and results and in
 runs/22_top_regions.rst: equivalence with the RTL, the gate-level runs,
-crossings, grid, LVS and TOP_SIGNOFF_SUMMARY. The RTL
+crossings, grid, LVS, power, IR drop, corners, SDC and exceptions pass;
+slack, electrical, clocks and constrained stay open (setup -124.2 ps and
+hold -8.3 ps, 280 slew pins, 96 clock pins over the slew limit at TT, 18
+unconstrained endpoints). The RTL
 is frozen at commit c076bec (specification, section 14). After the freeze,
 each quote merge node was given its own registered select per 16 data
 bits, because the placed top's worst setup path ran from its one select
@@ -57,7 +60,7 @@ measured figure, with the run and commit that made it.
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: TOP_WHOLE_FIG | runs/21, runs/22 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: LVS passes, the whole run ends open on slack, electrical, clocks and constrained; its DRC and routing checks were still running when this was written | runs/21, runs/22 |
 
 
 ## Using it
