@@ -265,5 +265,19 @@ their stale pending rows, which were then removed; the static drop was
 0.48% on VDD and 0.57% on VSS against 1.75%. Against run 20: setup -294.5
 to -124.2 ps (246 to 60 endpoints), hold -214.7 ps over 888 endpoints to
 -8.3 ps over 6, and the port registers now within sign-off's limit of
-their mean. The run's DRC and routing checks were still running (646 of
-775 DRC windows done at 21:52) when this record was written.
+their mean. The run ended at 22:06 (8,286 s)::
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 775 of the die's 3872 windows
+   FAIL  levels       0 of 1 items passed
+         fail cpe_slice: no run of its own has judged this GDS
+   figures: synth_cells=18190 cell_area_um2=4652.4 power_mw=10.618
+            setup_slack_ns=-0.1242 hold_slack_ns=-0.00832
+   SIGNOFF FAIL cpe_top (not signed off): 21 passed; failed: macros, power,
+   ir, levels; open: slack, clocks, electrical, constrained
+
+``levels`` needs the slice's own whole run to pass on the same GDS; the
+slice stays open on slew (run 21), and a pending row now says so. The
+power figure counts the top's own cells; the slices' come from their
+views, which carry none.

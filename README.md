@@ -60,7 +60,7 @@ measured figure, with the run and commit that made it.
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: LVS passes, the whole run ends open on slack, electrical, clocks and constrained; its DRC and routing checks were still running when this was written | runs/21, runs/22 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: SIGNOFF FAIL, 21 passed, routing, DRC and LVS among them; open: slack, electrical, clocks, constrained; failed: levels (the slice is not signed off) and three stale pending rows, since removed | runs/21, runs/22 |
 
 
 ## Using it
@@ -175,4 +175,4 @@ seen to fail on a bad input under `tests/cases/`.
 - Flat timing now reads one stitched SPEF of both levels (runs/22); the
   scan shift simulation of the top last ran on run 20's netlist: the run on
   run 22's netlist was stopped for want of memory beside the sign-off run.
-- `make check` took about 14 minutes on a clean clone at 8c6e948, with 15 steps passed.
+- `make check` took about 16 minutes on a clean clone with an empty HOME at 9ad5b63, with 15 steps passed.
