@@ -104,7 +104,7 @@ BUFx24 from the top root (one chain per arm, a buffer at least every
 130 um), and the tree builder builds a short tree below each; the region
 roots are balanced with the port roots and the register root. On this
 placement two regions formed: 233 clock pins 219 um west and 223 pins
-296 um east of the corner. The tree stage's helpers moved to
+296 um east of the corner. The tree stage's shared procedures moved to
 ``flow/cpe_top/cts_procs.tcl``.
 
 Tree stage (placement estimates), same placement, old tree against the
