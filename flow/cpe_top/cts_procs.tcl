@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_procs.tcl : procedures of the top's clock tree, shared by the tree stage
+# cts_procs.tcl : helpers of the top's clock tree, shared by the tree stage
 #                 and the balance at global route
 # ============================================================================
 
