@@ -111,7 +111,8 @@ place_sources     := flow/common/scan_stitch.tcl flow/common/scan_check.tcl
 cts_sources       := flow/common/stage_report.tcl flow/common/repair.tcl flow/common/scan_reorder.tcl flow/common/scan_check.tcl
 route_sources     := flow/common/stage_report.tcl flow/common/repair.tcl
 eco_sources       := flow/common/stage_report.tcl flow/common/repair.tcl flow/$(LEVEL)/route.tcl
-final_sources     := flow/common/stage_report.tcl flow/common/stream.py
+final_sources     := flow/common/stage_report.tcl flow/common/stream.py \
+                     $(if $(filter cpe_top,$(LEVEL)),build/cpe_slice/7_final.gds)
 abstract_sources   = $(if $(filter 7_final,$(ABSTRACT_DB)),$(BUILD)/7_final.slow.spef $(BUILD)/7_final.fast.spef)
 
 stage_inputs = flow/common/setup.tcl flow/common/$(1).tcl $($(1)_sources) \
@@ -152,18 +153,27 @@ route: cts
 	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(call stage_command,route,6_route))
 
 # The last repairs, as an ECO on the routed database
-# ECO_REPAIR=0 leaves the repair out and passes the routed database on: a
-# repair that changes a cell routes every signal net again (about two
-# hours at the slice, 30 minutes at the top). The slice closes slew and
-# hold with margins at global route and leaves it out by default; the top
-# repairs hold in its ECO by default (run 22). The setting is kept in a
-# file among the stage's inputs.
-ECO_REPAIR ?= $(if $(filter cpe_top,$(LEVEL)),1,0)
+# ECO_REPAIR=0 leaves the repair out and passes the routed database on.
+# Each of the ECO_ROUNDS rounds extracts the last round's database in a
+# session of its own, repairs on those parasitics and routes every signal
+# net again (about 30 minutes at the top, two to three hours at the
+# slice). The settings are kept in a file among the stage's inputs.
+ECO_REPAIR ?= 1
+ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),2,1)
+
+ECO_COMMAND = for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	export FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) FLOW_ECO_REPAIR=$(ECO_REPAIR); \
+	$(OPENROAD) flow/common/eco_extract.tcl > $(REPORTS)/6_eco_extract_$$round.log 2>&1 \
+		|| { tail -n 5 $(REPORTS)/6_eco_extract_$$round.log; exit 1; }; \
+	$(OPENROAD) flow/common/eco.tcl > $(REPORTS)/6_eco_$$round.log 2>&1 \
+		|| { tail -n 5 $(REPORTS)/6_eco_$$round.log; exit 1; }; \
+	done
 
 eco: route
 	@mkdir -p $(BUILD)
-	@echo "$(ECO_REPAIR)" | cmp -s - $(BUILD)/eco_repair.txt || echo "$(ECO_REPAIR)" > $(BUILD)/eco_repair.txt
-	$(call run_stage,eco,$(call stage_inputs,eco,6_route.odb) $(BUILD)/eco_repair.txt,$(BUILD)/6_eco.odb,$(STAMPS)/eco.md5,FLOW_ECO_REPAIR=$(ECO_REPAIR) $(call stage_command,eco,6_eco))
+	@echo "repair $(ECO_REPAIR) rounds $(ECO_ROUNDS)" | cmp -s - $(BUILD)/eco_settings.txt \
+		|| echo "repair $(ECO_REPAIR) rounds $(ECO_ROUNDS)" > $(BUILD)/eco_settings.txt
+	$(call run_stage,eco,$(call stage_inputs,eco,6_route.odb) $(BUILD)/eco_settings.txt,$(BUILD)/6_eco.odb,$(STAMPS)/eco.md5,$(ECO_COMMAND))
 
 final: eco
 	$(call run_stage,final,$(call stage_inputs,final,6_eco.odb),$(BUILD)/7_final.odb,$(STAMPS)/final.md5,$(call stage_command,final,7_final))

@@ -122,6 +122,19 @@ set_input_delay  {*}$pclk_outside -min 0    [get_ports "scan_in\[$pclk_chain\]"]
 set_output_delay {*}$pclk_outside -max 5000 [get_ports "scan_out\[$pclk_chain\]"]
 set_output_delay {*}$pclk_outside -min 0    [get_ports "scan_out\[$pclk_chain\]"]
 
+# The clk chains' inputs are held by case analysis, since the tester
+# keeps them still in functional operation and scan_en low selects D at
+# every scan flop. Sign-off's equivalence check holds scan_en at 0 and
+# proves the netlist equal to the RTL, where scan_in reaches no register.
+# Timed as data, they missed setup by up to 124 ps at the middle slices
+# (run 22), a path that exists only in shift mode, which times it.
+set_case_analysis 0 [get_ports $clk_scan_in]
+
+# The clk chains' outputs are read by the tester only in shift mode, at
+# 100 MHz, which times them. In functional operation they carry the last
+# scan flop of each chain and no receiver samples them.
+set_false_path -to [get_ports $clk_scan_out]
+
 # ----------------------------------------------------------------------------
 # Raw resets
 # ----------------------------------------------------------------------------

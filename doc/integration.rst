@@ -146,6 +146,12 @@ of every clock gate, so the gates stay open while it is high.
 The chain lengths are limited as given in section 8.4 of the specification.
 The netlist of each level lists the order of its chains.
 
+In mode ``func`` the tester must hold the ``clk`` chains' ``scan_in`` ports
+still. The block's functional SDC holds them at 0 by case analysis and
+leaves those chains' ``scan_out`` ports untimed, so the chip's functional
+constraints must not time them either. Mode ``shift`` times every scan
+port at 100 MHz.
+
 7. Slice count
 ==============
 

@@ -5,6 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/stage_report.tcl
 source flow/common/repair.tcl
+source flow/common/eco_repair.tcl
 
 set level      $::env(FLOW_LEVEL)
 set build_dir  build/$level
@@ -13,8 +14,14 @@ file mkdir $report_dir
 
 set stage_start [clock seconds]
 
+# Each round starts from the last one's database, the first from the route
+set round  $::env(FLOW_ECO_ROUND)
+set rounds $::env(FLOW_ECO_ROUNDS)
+set input  [expr {$round == 1 ? "6_route" : "6_eco_[expr {$round - 1}]"}]
+set output [expr {$round == $rounds ? "6_eco" : "6_eco_$round"}]
+
 set ::clock_tree_built 1
-read_db $build_dir/6_route.odb
+read_db $build_dir/$input.odb
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -27,6 +34,7 @@ set hold_repair_options {}
 set setup_repair_options {}
 set cap_margin  0
 set eco_hold_margin 0
+set eco_split_clock_nets 0
 source flow/$level/route.tcl
 # The ECO's parasitics are extracted, so a level may repair with smaller
 # margins here than at global route, in its own eco.tcl
@@ -48,11 +56,13 @@ foreach {layer adjustment} $layer_adjustments {
 # Extracted parasitics
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco_input.spef
+# The repair has no estimates for the nets that it changes and falls back
+# to wire load models (EST-0027): estimates made ahead of the extracted
+# parasitics stop it (EST-0104). The next round or the final extraction
+# measures those nets.
+set input_spef $build_dir/6_eco_input_$round.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_eco_input.spef
+    read_spef -corner $corner $input_spef
 }
 
 # The SDC was read with the database, before any parasitics, so its port
@@ -65,9 +75,9 @@ foreach corner {slow fast} {
 finish_setup
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_eco_input.spef
+    read_spef -corner $corner $input_spef
 }
-stage_report::figures eco_before $report_dir/6_eco_before.rpt
+stage_report::figures eco_before $report_dir/6_eco_before_$round.rpt
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -98,20 +108,44 @@ foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [cell_state $inst]
 }
 
-# With ECO_REPAIR=0 the stage only extracts and reports, and the routed
-# database passes on as it is.
+# With ECO_REPAIR=0 the stage only reports, and the routed database
+# passes on as it is.
 global_route -start_incremental
+set swapped {}
+set split   {}
 if {$::env(FLOW_ECO_REPAIR)} {
+    # Delay cells serve hold repair only. Taken as repeaters, HB1xp67
+    # chains left the top's worst slew at 345 ps (run 22).
+    set_dont_use {HB*xp67_ASAP7*}
+    set swapped [eco_repair::faster_flavours $eco_hold_margin]
+    puts "eco: [expr {[llength $swapped] / 3}] drivers swapped to a faster flavour"
+    foreach {name from to} $swapped {
+        puts "eco:   $name $from -> $to"
+    }
     repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
-    set_dont_use $hold_barred_cells
     if {$hold_repair} {
+        unset_dont_use {HB*xp67_ASAP7*}
+        set_dont_use $hold_barred_cells
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+        set_dont_use {HB*xp67_ASAP7*}
         # Hold buffers take over drivers' loads, as at the tree stage: 250
         # slew pins of the top became 415 without this (run 22)
         repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
         repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
     }
+
+    # The split comes after the repairs, which stop on the nets that it
+    # makes outside the parasitics estimator (EST-0104).
+    if {$eco_split_clock_nets} {
+        # 60 ps: the SDC's clock path limit
+        set split [eco_repair::split_clock_nets 60]
+        puts "eco: [expr {[llength $split] / 2}] clock nets split"
+        foreach {name moved} $split {
+            puts "eco:   $name, $moved sinks moved to the copy"
+        }
+    }
+
     detailed_placement
     check_placement -verbose
 } else {
@@ -122,36 +156,49 @@ if {$::env(FLOW_ECO_REPAIR)} {
 # Routing again
 # ----------------------------------------------------------------------------
 
-# The router does not keep a routed database's wires through an ECO on
-# this block. With no cell changed it still found 4,533 markers a third
-# of the way through its first pass, and with 322 cells changed and the
-# wires of 9,795 nets around them removed it found 400,559 there (run
-# 17). Removing only the wires of the nets that the repair touched (40
-# cells and 75 nets at the slice) went no better: the router took up
-# every net again and counted 717,588 markers at 30% of its first pass
-# (run 22). When the repair changes any cell, every signal net is
-# therefore routed again, on the route stage's guides and on new ones for
-# the nets that the repair changed.
+# The router takes up every net again however few the repair changed.
+# With only the changed nets' wires removed it reached 717,588 markers at
+# 30% of its first pass (run 22, parasitics extracted in the session),
+# and with the extraction in a session of its own it stayed near 13,000
+# markers over three passes at the slice (run 23), where a full route
+# falls below 2,000 by then. Every signal net is therefore routed again,
+# on the route stage's guides and on new ones for the changed nets,
+# unless the repair only swapped cells for another flavour of the same
+# cell, which has the same footprint and pins.
+proc flavour_stem {state} {
+    set master [lindex $state 3]
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
+    return [lreplace $state 3 3 $stem]
+}
+
 set changed 0
+set reshaped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    if {![dict exists $cells_before $name]} {
         incr changed
+        incr reshaped
+    } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
+        incr changed
+        if {[flavour_stem [dict get $cells_before $name]] ne [flavour_stem [cell_state $inst]]} {
+            incr reshaped
+        }
     }
 }
 foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
         incr changed
+        incr reshaped
     }
 }
-puts "eco: $changed cells and nets changed by the repair"
+puts "eco: $changed cells and nets changed by the repair, $reshaped of them beyond a flavour swap"
 
 set eco_markers 0
 set rerouted    0
-global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
 
-if {$changed > 0} {
+if {$reshaped > 0} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
@@ -165,36 +212,37 @@ if {$changed > 0} {
     puts "eco: wires of $rerouted nets removed"
 
     detailed_route \
-        -output_drc            $report_dir/6_eco_drc.rpt \
+        -output_drc            $report_dir/6_eco_drc_$round.rpt \
         -drc_report_iter_step  10 \
         -verbose               1
-    set channel [open $report_dir/6_eco_drc.rpt]
+    set channel [open $report_dir/6_eco_drc_$round.rpt]
     foreach line [split [read $channel] \n] {
         if {[string match "violation type:*" [string trim $line]]} {
             incr eco_markers
         }
     }
     close $channel
-    check_antennas -report_file $report_dir/6_eco_antennas.rpt
-    write_db $build_dir/6_eco.odb
-
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $build_dir/6_eco.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/6_eco.spef
-    }
+    check_antennas -report_file $report_dir/6_eco_antennas_$round.rpt
 }
-stage_report::figures eco $report_dir/6_eco.rpt \
-    [list changed      $changed \
-          nets_routed  $rerouted \
-          drc_markers  $eco_markers \
-          stage_s      [expr {[clock seconds] - $stage_start}]]
-stage_report::paths $report_dir/6_eco
 
 # Extraction rewrites every wire as one ordered path, and KLayout's DEF
 # reader then joined three short M2 segments away and left opens in the
-# GDS (run 19). The database is therefore written before extraction, or
-# passed on as routed when nothing changed.
-if {$changed == 0} {
-    file copy -force $build_dir/6_route.odb $build_dir/6_eco.odb
+# GDS (run 19). The database is therefore written before extraction.
+write_db $build_dir/$output.odb
+
+if {$changed > 0} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/$output.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$output.spef
+    }
 }
+stage_report::figures eco $report_dir/6_eco_$round.rpt \
+    [list changed      $changed \
+          swapped      [expr {[llength $swapped] / 3}] \
+          clocks_split [expr {[llength $split] / 2}] \
+          nets_routed  $rerouted \
+          drc_markers  $eco_markers \
+          stage_s      [expr {[clock seconds] - $stage_start}]]
+stage_report::paths $report_dir/6_eco_$round

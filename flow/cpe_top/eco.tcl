@@ -13,3 +13,8 @@ set hold_repair_options {-max_buffer_percent 30}
 # repair_design on extracted parasitics, as on the slice
 set eco_slew_margin 10
 set eco_cap_margin  10
+
+# Clock leaf nets of the curve store's gated knots broke the 60 ps clock
+# slew limit at 96 pins (run 22). Their drivers are copied and the far
+# half of the sinks moved over.
+set eco_split_clock_nets 1

@@ -1,0 +1,162 @@
+# ============================================================================
+# eco_repair.tcl : in-place slew repairs of the routed database
+# ============================================================================
+
+namespace eval eco_repair {
+
+    # Pins over their slew limit at the slow corner, with their limits
+    proc slew_violators {} {
+        sta::with_output_to_variable text {report_check_types -max_slew -violators -corner slow}
+        set pins {}
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)} $line -> pin limit slew slack]} {
+                lappend pins $pin $limit
+            }
+        }
+        return $pins
+    }
+
+    proc net_slew {net} {
+        set worst 0.0
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        return $worst
+    }
+
+    # Faster flavours in place
+    # A cell's L and SL flavours have its footprint and pins, so a driver
+    # swapped to one keeps its routed wires. The swap stands when the
+    # net then meets its limit and hold slack through the cell stays
+    # above the margin, or where it already was below it.
+    proc faster_flavours {hold_margin_ps} {
+        set db      [ord::get_db]
+        set block   [ord::get_db_block]
+        set swapped {}
+        set tried   {}
+        foreach {pin_name limit} [slew_violators] {
+            set net [get_nets -of_objects [get_pins $pin_name]]
+            set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} {
+                continue
+            }
+            dict set tried [$inst getName] 1
+            set original [$inst getMaster]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$original getName] -> stem flavour]} {
+                continue
+            }
+            set hold_before [get_property $driver slack_min]
+            set hold_floor  [expr {min($hold_before, $hold_margin_ps)}]
+            set kept 0
+            foreach faster [lrange {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}] end] {
+                set master [$db findMaster $stem$faster]
+                if {$master eq "NULL"} {
+                    continue
+                }
+                $inst swapMaster $master
+                if {[net_slew $net] <= $limit && [get_property $driver slack_min] >= $hold_floor} {
+                    lappend swapped [$inst getName] [$original getName] $stem$faster
+                    set kept 1
+                    break
+                }
+            }
+            if {!$kept} {
+                $inst swapMaster $original
+            }
+        }
+        return $swapped
+    }
+
+    # Clock nets split in two
+    # A clock net whose far sinks break the clock slew limit gets a copy
+    # of its driver on the same input net, which takes the sinks on the
+    # far side of the median. Both halves keep the driver's input and
+    # cell, so the insertion delay changes little.
+    proc split_clock_nets {clock_limit_ps} {
+        set db     [ord::get_db]
+        set block  [ord::get_db_block]
+        set split  {}
+        set nets   {}
+        foreach {pin_name limit} [slew_violators] {
+            if {$limit > $clock_limit_ps} {
+                continue
+            }
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+        set count 0
+        dict for {name net} $nets {
+            set driver {}
+            set sinks  {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    lassign [$iterm getAvgXY] found x y
+                    lappend sinks [list $iterm $x $y]
+                }
+            }
+            if {$driver eq "" || [llength $sinks] < 2} {
+                continue
+            }
+            set inst   [$driver getInst]
+            set master [$inst getMaster]
+            set input  [$inst findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL" || ![string match BUF* [$master getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] driver_x driver_y
+            set xs [lmap sink $sinks {lindex $sink 1}]
+            set ys [lmap sink $sinks {lindex $sink 2}]
+            set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+            set ordered [lsort -integer -index $axis $sinks]
+            set half    [expr {[llength $ordered] / 2}]
+            set near    [lrange $ordered 0 [expr {$half - 1}]]
+            set far     [lrange $ordered $half end]
+            set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
+            if {abs([lindex $near end $axis] - $driver_position) > abs([lindex $far 0 $axis] - $driver_position)} {
+                lassign [list $far $near] near far
+            }
+            # Names go on from an earlier round's copies
+            incr count
+            while {[$block findInst clock_split_$count] ne "NULL" || [$block findNet clock_split_net_$count] ne "NULL"} {
+                incr count
+            }
+            set copy     [odb::dbInst_create $block $master clock_split_$count]
+            set copy_net [odb::dbNet_create $block clock_split_net_$count]
+            $copy_net setSigType CLOCK
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL"} {
+                $copy_net setNonDefaultRule $rule
+            }
+            set far_x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+            set far_y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+            $copy setLocation $far_x $far_y
+            $copy setPlacementStatus PLACED
+            [$copy findITerm A] connect [$input getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach sink $far {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lappend split $name [llength $far]
+        }
+        return $split
+    }
+}
