@@ -55,4 +55,9 @@ stopped before that stage.
    22    e1ba291    top       ECO, hold repair   -137.4       -3,688          -33.7   0         0       5,201                22_top_regions
    22    e1ba291    top       sign-off           -124.2       --              -8.3    0         --      --                   22_top_regions
    22    ef0e0f0    slice     ECO, stopped       --           --              --      --        --      --                   22_top_regions
+   23    57a897d    top       ECO, round 1       -117.4       -1,522.0        -71.8   0         0       --                   23_eco_rounds
+   23    57a897d    top       sign-off timing 1  -92.6        --              -49.7   0         --      --                   23_eco_rounds
+   23    57a897d    top       ECO, round 2       -113.2       -2,237.0        -37.6   0         0       --                   23_eco_rounds
+   23    57a897d    top       sign-off timing 2  -93.5        --              -14.1   0         --      --                   23_eco_rounds
+   23    57a897d    slice     ECO, routing       --           --              --      --        --      --                   23_eco_rounds
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

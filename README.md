@@ -14,23 +14,23 @@ the curve store, the sequencer, the spines and the interfaces.
 The design is **not signed off**. The slice was rebuilt with its stacked
 book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
 checks, routing, DRC and LVS among them, and ends open on 39 slew pins at
-SS (worst 120 ps), with the ECO's repair left out; an ECO that routes it
-again was started and stopped unfinished in run 22. The top was built
-again in run 22 on run 21's slice views, with the scan re-order fix of
-run 21 and a clock tree split into register regions along the L, and
-finished after an ECO that repairs hold on its extracted parasitics. Its
-whole `signoff run` is given under Targets and results and in
-runs/22_top_regions.rst: equivalence with the RTL, the gate-level runs,
-crossings, grid, LVS, power, IR drop, corners, SDC and exceptions pass;
-slack, electrical, clocks and constrained stay open (setup -124.2 ps and
-hold -8.3 ps, 280 slew pins, 96 clock pins over the slew limit at TT, 18
-unconstrained endpoints). The RTL
+SS (worst 120 ps). Its ECO, which now swaps drivers to faster flavours
+and repairs on extracted parasitics, was run in run 23, but the full
+re-route after it had not finished when the run was recorded. The top
+was built in run 22 on run 21's slice views with a clock tree split into
+register regions along the L, and finished in run 23 by a two-round ECO
+on its extracted parasitics. Its last whole `signoff run` (run 22)
+passed equivalence, the gate-level runs, crossings, grid, LVS, DRC,
+power, IR drop, corners, SDC and exceptions; the timing checks on run
+23's top leave slack, electrical, clocks and constrained open (setup
+-93.5 ps over 37 endpoints, hold -14.1 ps at FF, 45 slew pins at SS, one
+clock pin over the slew limit at TT, 18 unconstrained endpoints). The RTL
 is frozen at commit c076bec (specification, section 14). After the freeze,
 each quote merge node was given its own registered select per 16 data
 bits, because the placed top's worst setup path ran from its one select
 (runs/13, section 13.4).
 
-![Routed cpe_top with six slices, run 22](runs/cpe_top_route.png)
+![Routed cpe_top with six slices, run 23](runs/cpe_top_route.png)
 
 ## Targets and results
 
@@ -40,27 +40,27 @@ measured figure, with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.2 ps, extracted | runs/21, 8b4d74f |
-| Main clock, top | 909 ps | sign-off setup -124.2 ps in func at SS over 60 endpoints: clk scan ports into the middle slices, then `quote_ready` into the quote port's clock gate (-94.6 ps) and the west book spine into a slice (-94.3 ps); flat timing with the stitched SPEF -206.0 ps on run 20's top and run 21's slice; not yet run on run 22's top | runs/22, e1ba291 |
-| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: -8.3 ps over 6 endpoints after the ECO's hold repair (-214.7 ps over 888 in run 20) | runs/21, runs/22 |
+| Main clock, top | 909 ps | sign-off setup -93.5 ps in func at SS over 37 endpoints: `quote_ready` into the quote port's clock gate, the curve store's stage1 one-hot into stage2 (-86.6 ps) and `book_data` into the book stage; flat timing with the stitched SPEF -86.7 ps over 43 endpoints | runs/23, 57a897d |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: -14.1 ps over 11 endpoints in func, and -40.4 ps over 8 at SS in shift mode, after the two-round ECO; flat timing -64.9 ps over 576 | runs/21, runs/23 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
 | Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,583 routed | runs/21 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
-| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.59% of the L used on the finished top, fill left out | runs/12, runs/22 |
+| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.61% of the L used on the finished top, fill left out | runs/12, runs/23 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
 | Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.9 ps at SS and 38.5 ps at FF against 45 ps | runs/21 |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice | runs/21, checks/clock_layers.tcl |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 142 of 490 on the top | runs/21, runs/23, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 0.48% VDD, 0.57% VSS from the bump feed points (slice power from its views, an estimate) | runs/22 |
-| SLVT share | 28% | 1.2% of the slice's 51,583 cells | runs/21 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (ECO repair left out); top: 280 pins over at SS, worst 344.7 ps, and 96 clock pins over 60 ps at TT | runs/21, runs/22 |
+| SLVT share | 28% | 1.2% of the slice's 51,583 cells, 4.1% of the top's 29,667 | runs/21, runs/23 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (its ECO unfinished); top: 45 pins over at SS, worst 228.8 ps, and 1 clock pin over 60 ps at TT (74.9 ps) | runs/21, runs/23 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top: SIGNOFF FAIL, 21 passed, routing, DRC and LVS among them; open: slack, electrical, clocks, constrained; failed: levels (the slice is not signed off) and three stale pending rows, since removed | runs/21, runs/22 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top (run 22): SIGNOFF FAIL, 21 passed, routing, DRC and LVS among them; open: slack, electrical, clocks, constrained; failed: levels (the slice is not signed off). Run 23's top had its timing checks only | runs/21, runs/22, runs/23 |
 
 
 ## Using it
@@ -109,29 +109,32 @@ seen to fail on a bad input under `tests/cases/`.
 
 ## Open items
 
-- Top timing (runs/22): setup misses at SS in functional mode run from the
-  clk chains' scan ports at the spine's ends into the middle slices'
-  `scan_in` (320 ps outside, about 330 ps of wire, the slice's 250 ps
-  inside), from `quote_ready` into the quote port's clock gate, and from
-  the west book spine's last stage into a slice. The
-  tester holds the scan ports still in that mode; a false path with a
-  proof or ports beside the middle slices are the two ways left. Hold
-  misses 6 endpoints by up to 8.3 ps at FF on the book ports.
-- Top slew: 280 pins over the limit at SS after the ECO (hold buffers and
-  long top wires), and 96 clock pins over 60 ps at TT; the ECO's repair
-  runs before its full re-route, which moves the parasitics again.
+- Top timing (runs/23): setup misses at SS in functional mode run from
+  `quote_ready` into the quote port's clock gates, whose logic was placed
+  about 190 um from its pins (a placement region beside the west edge is
+  the planned fix), from the curve store's stage1 one-hot into stage2,
+  and from `book_data` into the book stage. Hold misses 11 endpoints by
+  up to 14.1 ps at FF, and 8 scan paths by up to 40.4 ps at SS in shift
+  mode. The clk chains' scan ports are held or untimed in functional mode
+  (constraints/cpe_top.func.sdc), as they carry data only in shift mode.
+- Top slew: 45 pins over the limit at SS and one clock pin over 60 ps at
+  TT after the two-round ECO; each round's repair precedes its full
+  re-route, which moves the parasitics again.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
   the route stage does not yet.
-- Slice: the ECO's repair is left out (39 slew pins); an ECO that routes
-  it again was stopped unfinished in run 22. The slice's ECO and tree
-  stages were built before later edits of `flow/common/eco.tcl` and
-  `flow/common/scan_reorder.tcl` (which the slice does not use), so `make`
-  runs them again from the committed files.
-- The ECO stage routes every signal net again when its repair changes a
-  cell: the router took up every net and reached 717,588 markers when only
-  the touched nets lost their wires (runs/22).
+- Slice: 39 slew pins. Its ECO swaps five drivers to faster flavours and
+  buffers the rest, but the full re-route after it had not finished in
+  run 23. The slice's tree stage was built before a later edit of
+  `flow/common/scan_reorder.tcl`, so `make` runs it again from the
+  committed files.
+- The ECO routes every signal net again when its repair changes a cell
+  beyond a flavour swap: removing only the changed nets' wires did not
+  keep the router to them (runs/22, runs/23).
+- The top's second ECO round was run by hand on the first round's
+  database after a name clash stopped it (fixed in 57a897d); make runs
+  both rounds from the routed top.
 - Clock skew: the finished slice has the balanced tree of run 14 (own
   check 48.9 ps at SS against 45 ps; sign-off's clock checks pass, run 21).
   The top's port registers now lie within sign-off's limit of their mean
@@ -172,7 +175,10 @@ seen to fail on a bad input under `tests/cases/`.
   exclude that.
 - Cell counts stand above the plan: slice 38,397 synthesized against 26,000
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
-- Flat timing now reads one stitched SPEF of both levels (runs/22); the
-  scan shift simulation of the top last ran on run 20's netlist: the run on
-  run 22's netlist was stopped for want of memory beside the sign-off run.
-- `make check` took about 16 minutes on a clean clone with an empty HOME at 9ad5b63, with 15 steps passed.
+- Flat timing reads one stitched SPEF of both levels: on run 23's top,
+  setup -86.7 ps and hold -64.9 ps over 576 endpoints at FF, not yet read
+  path by path. The scan shift simulation of the top last ran on run 20's
+  netlist; it was not run on the netlists of runs 22 and 23.
+- Own clock checks on run 23's top: 142 of 490 trunk nets below M5, and
+  skew over every register 709.7 ps at SS.
+- `make check` took about 17 minutes on a clean clone with an empty HOME at 57a897d, beside two routers, with 15 steps passed.
