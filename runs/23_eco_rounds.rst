@@ -224,11 +224,17 @@ On round 2's top, with run 21's slice::
                       CLOCK_1W2S                                              fail
    clock_tree         skew 709.7 ps at SS, 445.5 ps at FF                     fail
    vt_share           4.1% SLVT of 29,667 cells                               pass
+   scan shift         82 chains, 2,380 cycles                                 pass
 
 Flat setup at SS was -206.0 ps on run 20's top. Flat hold at FF, over
 the slices' own registers with their port nets joined to the top's, was
-not read path by path. The scan shift simulation of the top was not run
-on this netlist.
+not read path by path. The scan shift simulation (``tests/scan/run.sh
+cpe_top``, the top's netlist with run 21's slice netlists) shifted through
+all 82 chains in 2,380 cycles and rejected an expected length one flop
+too long (478 s)::
+
+   SCAN PASS 82 chains, 2380 cycles
+   scan: a length one flop too long was rejected, 478 s
 
 23.8 Open
 =========

@@ -177,8 +177,8 @@ seen to fail on a bad input under `tests/cases/`.
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
 - Flat timing reads one stitched SPEF of both levels: on run 23's top,
   setup -86.7 ps and hold -64.9 ps over 576 endpoints at FF, not yet read
-  path by path. The scan shift simulation of the top last ran on run 20's
-  netlist; it was not run on the netlists of runs 22 and 23.
+  path by path. The scan shift simulation passes on run 23's top (82
+  chains).
 - Own clock checks on run 23's top: 142 of 490 trunk nets below M5, and
   skew over every register 709.7 ps at SS.
 - `make check` took about 17 minutes on a clean clone with an empty HOME at 57a897d, beside two routers, with 15 steps passed.
