@@ -226,9 +226,11 @@ On round 2's top, with run 21's slice::
    vt_share           4.1% SLVT of 29,667 cells                               pass
    scan shift         82 chains, 2,380 cycles                                 pass
 
-Flat setup at SS was -206.0 ps on run 20's top. Flat hold at FF, over
-the slices' own registers with their port nets joined to the top's, was
-not read path by path. The scan shift simulation (``tests/scan/run.sh
+Flat setup at SS was -206.0 ps on run 20's top. The worst flat hold
+paths at FF run from a slice's emit queue (``u_engine.u_emit``) into the
+quote merge's skid registers, which sign-off, reading the slices'
+Liberty views, passes; the difference between the flat timer and the
+views on those paths was not traced. The scan shift simulation (``tests/scan/run.sh
 cpe_top``, the top's netlist with run 21's slice netlists) shifted through
 all 82 chains in 2,380 cycles and rejected an expected length one flop
 too long (478 s)::
