@@ -70,6 +70,8 @@ other_group() {
     step latency           tests/latency/run.sh
     step four_state        tests/fourstate/run.sh
     step tech_views_bad    make check-tech-bad
+    step view_arcs         tests/views/arcs.sh
+    step view_arcs_bad     tests/views/arcs.sh --bad
     step top_synth         make synth LEVEL=cpe_top THREADS=2
     step top_early         signoff_step "$LOGS/top_early" signoff/cpe_top.toml -j 2 \
                                --early build/cpe_top/1_synth.v --out "$LOGS/signoff_top_early"

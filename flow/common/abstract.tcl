@@ -7,10 +7,15 @@
 # loaded the fast view gets the slow clock-to-output and hides hold misses
 # at the top. The views are written without the SDC's port driving cells,
 # which write_timing_model would otherwise count into every arc.
+# FLOW_VIEW_DIR sends the views and their reports to another folder.
 
 set level      $::env(FLOW_LEVEL)
 set build_dir  build/$level
-set report_dir $build_dir/reports
+set view_dir   $build_dir
+if {[info exists ::env(FLOW_VIEW_DIR)]} {
+    set view_dir $::env(FLOW_VIEW_DIR)
+}
+set report_dir $view_dir/reports
 file mkdir $report_dir
 
 # The views are written from the finished level, with its extracted
@@ -42,9 +47,13 @@ if {[info exists ::env(FLOW_ABSTRACT_CORNER)]} {
     }
     read_db $build_dir/$source_stage.odb
 
-    # Port driving cells are dropped, the rest of the SDC stands
-    rename set_driving_cell set_driving_cell_unused
-    proc set_driving_cell {args} {}
+    # Port driving cells and port delays are dropped, the rest of the SDC
+    # stands. write_timing_model sets the port delays aside anyway, and the
+    # earliest arrivals below must start at the registers.
+    foreach command {set_driving_cell set_input_delay set_output_delay} {
+        rename $command ${command}_unused
+        proc $command {args} {}
+    }
 
     foreach {name value} [list SIGNOFF_MODE func SIGNOFF_CORNER $library SIGNOFF_ROLE $corner] {
         set ::$name      $value
@@ -69,26 +78,134 @@ if {[info exists ::env(FLOW_ABSTRACT_CORNER)]} {
     # the model carries the tree's own latency, not the SDC's source latency
     set_clock_latency -source 0 [all_clocks]
 
+    set view_file $view_dir/$level.$corner.lib
     write_timing_model \
         -library_name ${level}_$corner \
         -cell_name    $level \
-        $build_dir/$level.$corner.lib
+        $view_file
+
+    # ------------------------------------------------------------------------
+    # Earliest arrivals
+    # ------------------------------------------------------------------------
+
+    # write_timing_model keeps only the latest arrival at each output, so
+    # the top would see a slice's data too late for hold. The earliest
+    # arrival is measured as the model is made, without derates, port delays
+    # and port loads, and each output arc is followed by a copy moved down
+    # to it, which the timer takes for min paths. A plain copy is merged
+    # into the first group when the view is read, and a when condition is
+    # switched off by case analysis, so the copy differs by its sdf_cond
+    # alone.
+    unset_timing_derate
+    set_load 0 [all_outputs]
+
+    # clock to output
+    set arrivals [dict create]
+    foreach side {min max} {
+        foreach edge {rise fall} {
+            set ends [find_timing_paths -path_delay $side -from [all_clocks] -${edge}_to [all_outputs] \
+                          -group_path_count 100000 -endpoint_path_count 1 -unconstrained]
+            foreach end $ends {
+                set start [get_property $end startpoint]
+                if {[get_property $start is_port]} {
+                    error "abstract: [get_full_name $start] still reaches an output from a port delay"
+                }
+                set clock_port [get_full_name [get_property [get_property $end startpoint_clock] sources]]
+                set point [lindex [get_property $end points] end]
+                dict set arrivals [get_full_name [get_property $end endpoint]] $clock_port $side $edge \
+                    [get_property $point arrival]
+            }
+        }
+    }
+
+    # input to output, the model's combinational arcs, from the arrival of 0
+    # that the timer gives an input without a delay
+    set channel [open $view_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+        regexp {^    pin\("(.+)"\)} $line - pin
+        regexp {related_pin : "(.+)";} $line - related
+        if {[string match {*timing_type : combinational;*} $line]} {
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    set ends [find_timing_paths -path_delay $side -from [get_ports $related] \
+                                  -${edge}_to [get_ports $pin] -unconstrained]
+                    set point [lindex [get_property [lindex $ends 0] points] end]
+                    dict set arrivals $pin $related $side $edge [get_property $point arrival]
+                }
+            }
+        }
+    }
+
+    # copies, delay tables moved down by latest less earliest arrival
+    set report [open $report_dir/8_abstract_$corner.early.rpt w]
+    puts $report [format "%-16s %-14s %9s %9s %9s %9s" pin related "rise max" "rise min" "fall max" "fall min"]
+    set output {}
+    set group {}
+    foreach line $lines {
+        regexp {^    pin\("(.+)"\)} $line - pin
+        if {$group eq "" && $line ne "      timing() \{"} {
+            lappend output $line
+            continue
+        }
+        lappend group $line
+        if {$line ne "      \}"} {
+            continue
+        }
+        lappend output {*}$group
+        set related ""
+        regexp {related_pin : "(.+)";} [join $group \n] - related
+        if {[dict exists $arrivals $pin $related]} {
+            set arrival [dict get $arrivals $pin $related]
+            puts $report [format "%-16s %-14s %9.1f %9.1f %9.1f %9.1f" $pin $related \
+                [dict get $arrival max rise] [dict get $arrival min rise] \
+                [dict get $arrival max fall] [dict get $arrival min fall]]
+            set shift 0
+            foreach copy $group {
+                if {[regexp {^        (cell_rise|cell_fall)\(} $copy - table]} {
+                    set edge [string range $table 5 end]
+                    set shift [expr {[dict get $arrival max $edge] - [dict get $arrival min $edge]}]
+                }
+                if {[regexp {^        \}} $copy]} {
+                    set shift 0
+                }
+                if {[regexp {^(\s+values\(")(.*)("\);)$} $copy - head values tail] && $shift != 0} {
+                    set moved {}
+                    foreach value [split $values ,] {
+                        lappend moved [format %.5f [expr {$value - $shift}]]
+                    }
+                    set copy $head[join $moved ,]$tail
+                }
+                lappend output $copy
+                if {[string match {*related_pin :*} $copy]} {
+                    lappend output {        sdf_cond : "1'b1";}
+                }
+            }
+        }
+        set group {}
+    }
+    close $report
+
+    set channel [open $view_file w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
 } else {
     source flow/common/setup.tcl
     read_db $build_dir/$source_stage.odb
 
     # Every layer that the level uses is closed to the top, pins aside
-    write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 
     set report [open $report_dir/8_abstract.rpt w]
     puts $report [format "%-14s %s" source $build_dir/$source_stage.odb]
-    puts $report [format "%-14s %s" lef $build_dir/$level.lef]
+    puts $report [format "%-14s %s" lef $view_dir/$level.lef]
 
     foreach corner {slow fast typical} {
         exec env FLOW_ABSTRACT_CORNER=$corner \
             openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit flow/common/abstract.tcl \
             > $report_dir/8_abstract_$corner.log 2>@1
-        puts $report [format "%-14s %s" liberty $build_dir/$level.$corner.lib]
+        puts $report [format "%-14s %s" liberty $view_dir/$level.$corner.lib]
     }
     close $report
 }

@@ -1,0 +1,88 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : hold and setup at the top through the slice views
+# ============================================================================
+
+# tests/views/run.sh FAST_VIEW SLOW_VIEW
+#
+# The top's worst hold at FF through the views must come within 5 ps of
+# flat timing (checks/flat_timing.tcl, FLAT_MODE=func FLAT_CORNER=fast),
+# and setup at SS must match REFERENCE_VIEW, a view without earliest
+# arcs, within 1 ps on the quote merge's skid registers, on every path
+# out of a slice and on the whole top.
+
+set -u
+fast_view=$1
+slow_view=$2
+reference_view=${REFERENCE_VIEW:?a slow view without earliest arcs}
+flat_log=${FLAT_LOG:-build/cpe_top/reports/flat_func_fast.rpt}
+report_dir=${REPORT_DIR:-build/cpe_top/reports/views}
+mkdir -p "$report_dir"
+
+for file in "$fast_view" "$slow_view" "$reference_view" "$flat_log"; do
+    test -s "$file" || { echo "views: $file is missing"; exit 1; }
+done
+
+# ----------------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------------
+
+session() {
+    name=$1
+    VIEW_CORNER=$2 VIEW_LIB=$3 timeout 900 \
+        sta -no_init -no_splash -threads 2 -exit tests/views/view_timing.tcl \
+        > "$report_dir/$name.rpt" 2>&1 || { echo "views: session $name failed"; exit 1; }
+    result=$(grep '^RESULT' "$report_dir/$name.rpt")
+    test -n "$result" || { echo "views: session $name gave no figures"; exit 1; }
+    echo "$result"
+}
+
+figure() {
+    echo "$1" | awk -v key="$2" '{ for (i = 1; i < NF; i++) if ($i == key) print $(i + 1) }'
+}
+
+hold=$(session hold_fast fast "$fast_view") || { echo "$hold"; exit 1; }
+setup=$(session setup_slow slow "$slow_view") || { echo "$setup"; exit 1; }
+reference=$(session setup_slow_reference slow "$reference_view") || { echo "$reference"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+flat_worst=$(awk '$1 == "wns" { print $2 }' "$flat_log")
+case $flat_worst in
+    -[0-9]*.[0-9]*|[0-9]*.[0-9]*) ;;
+    *) echo "views: no wns line in $flat_log"; exit 1 ;;
+esac
+
+hold_worst=$(figure "$hold" design_worst)
+hold_failing=$(figure "$hold" design_failing)
+hold_skid=$(figure "$hold" skid_worst)
+setup_worst=$(figure "$setup" skid_worst)
+setup_slice=$(figure "$setup" slice_worst)
+setup_design=$(figure "$setup" design_worst)
+reference_worst=$(figure "$reference" skid_worst)
+reference_slice=$(figure "$reference" slice_worst)
+reference_design=$(figure "$reference" design_worst)
+
+status=0
+check() {
+    label=$1
+    measured=$2
+    expected=$3
+    tolerance=$4
+    verdict=$(awk -v a="$measured" -v b="$expected" -v t="$tolerance" \
+        'BEGIN { d = a - b; if (d < 0) d = -d; print (a != "" && d <= t) ? "pass" : "FAIL" }')
+    printf '%-4s %-34s %9s ps against %9s ps (within %s ps)\n' \
+        "$verdict" "$label" "$measured" "$expected" "$tolerance"
+    test "$verdict" = pass || status=1
+}
+
+check "hold at FF, whole top"          "$hold_worst"   "$flat_worst"       5
+check "setup at SS, skid registers"    "$setup_worst"  "$reference_worst"  1
+check "setup at SS, out of the slices"  "$setup_slice"  "$reference_slice"  1
+check "setup at SS, whole top"         "$setup_design" "$reference_design" 1
+echo "     hold at FF: $hold_failing endpoints failing through $fast_view, skid registers' worst $hold_skid ps"
+
+test $status -eq 0 && echo "views: pass" || echo "views: FAIL"
+exit $status
