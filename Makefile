@@ -297,6 +297,7 @@ checks-top:
 			$(call top_check,flat_$${mode}_$${corner},FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) $(FLAT_SESSION) checks/flat_timing.tcl) \
 		done; \
 	done; \
+	$(call top_check,views,REPORT_DIR=$(CHECK_LOGS)/views tests/views/run.sh build/cpe_slice/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib) \
 	exit $$status
 
 checks-top-bad:
@@ -314,6 +315,11 @@ checks-top-bad:
 	$(call bad_check,utilization_top,CHECK_DB=$(CHECK_LOGS)/bad/top.odb $(CHECK_SESSION) checks/utilization.tcl,notch row_density) \
 	tests/cases/flat_timing_bad.sh build/cpe_slice $(FLAT_STAGE) $(CHECK_LOGS)/bad/slice; \
 	$(call bad_check,flat_timing,FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=$(FLAT_STAGE) FLAT_SLICE_DIR=$(CHECK_LOGS)/bad/slice FLAT_REPORT_DIR=$(CHECK_LOGS)/bad $(FLAT_SESSION) checks/flat_timing.tcl,annotation) \
+	tests/cases/views_bad.sh $(CHECK_LOGS)/bad/views > $(CHECK_LOGS)/bad/views_fault.log 2>&1; \
+	REPORT_DIR=$(CHECK_LOGS)/bad/views tests/views/run.sh $(CHECK_LOGS)/bad/views/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib \
+		> $(CHECK_LOGS)/bad/views.log 2>&1 && { echo "checks-top-bad: views passed its faulted input"; status=1; }; \
+	grep -q "^FAIL hold at FF" $(CHECK_LOGS)/bad/views.log || { echo "checks-top-bad: views missed the hold at FF"; status=1; }; \
+	grep -E '^FAIL' $(CHECK_LOGS)/bad/views.log; \
 	[ $$status -eq 0 ] && echo "checks-top-bad: every faulted input was rejected"; \
 	exit $$status
 

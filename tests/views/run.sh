@@ -3,7 +3,7 @@
 # run.sh : hold and setup at the top through the slice views
 # ============================================================================
 
-# tests/views/run.sh FAST_VIEW SLOW_VIEW
+# tests/views/run.sh FAST_VIEW SLOW_VIEW   (after make views and make flat-timing)
 #
 # The top's worst hold at FF through the views must come within 5 ps of
 # flat timing (checks/flat_timing.tcl, FLAT_MODE=func FLAT_CORNER=fast),
@@ -14,10 +14,28 @@
 set -u
 fast_view=$1
 slow_view=$2
-reference_view=${REFERENCE_VIEW:?a slow view without earliest arcs}
+reference_view=${REFERENCE_VIEW:-}
 flat_log=${FLAT_LOG:-build/cpe_top/reports/flat_func_fast.rpt}
 report_dir=${REPORT_DIR:-build/cpe_top/reports/views}
 mkdir -p "$report_dir"
+
+# The reference is the slow view without its earliest arcs, the timing
+# groups that sdf_cond marks, unless REFERENCE_VIEW names one
+if [ -z "$reference_view" ]; then
+    test -s "$slow_view" || { echo "views: $slow_view is missing"; exit 1; }
+    reference_view=$report_dir/latest_only.slow.lib
+    awk '
+        /^      timing\(\) \{$/ { group = $0 "\n"; inside = 1; marked = 0; next }
+        inside {
+            group = group $0 "\n"
+            if ($0 ~ /sdf_cond : "1.b1";/) marked = 1
+            if ($0 == "      }") { if (!marked) printf "%s", group; inside = 0 }
+            next
+        }
+        { print }
+    ' "$slow_view" > "$reference_view"
+    cmp -s "$reference_view" "$slow_view" && { echo "views: $slow_view has no earliest arcs"; exit 1; }
+fi
 
 for file in "$fast_view" "$slow_view" "$reference_view" "$flat_log"; do
     test -s "$file" || { echo "views: $file is missing"; exit 1; }
