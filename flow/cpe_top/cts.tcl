@@ -40,3 +40,11 @@ set clock_port_name clk
 # The chains are stitched before the tree, which then splits neighbours
 # between the roots and the gated nets, so they are ordered again by branch.
 set scan_reorder 1
+
+# The quote port's cells, held beside their pins through placement
+# (flow/cpe_top/place.tcl), move freely again from here on.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "u_quote_merge.u_port.*" [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
