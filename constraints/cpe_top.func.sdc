@@ -53,6 +53,22 @@ set_case_analysis 0 [get_ports scan_en]
 # unconstrained; the constant is stated here instead.
 set_case_analysis 0 [get_pins {gen_slice[*].u_slice/qt_data[11] gen_slice[*].u_slice/qt_data[12] gen_slice[*].u_slice/qt_data[13] gen_slice[*].u_slice/qt_data[14] gen_slice[*].u_slice/qt_data[15]}]
 
+# Bits 8 to 10 are the slice number (Table 5), which each slice takes from
+# its cfg_slice pins, tied by the top to its index. The views time those
+# outputs from cfg_slice by a combinational arc, and a tied input gives no
+# arrival, so their merge registers were unconstrained (18 endpoints, run
+# 23). Each slice's number is stated here instead, its zero bits first.
+set slice_number_pins {0 {} 1 {}}
+foreach slice [get_cells gen_slice[*].u_slice] {
+    regexp {gen_slice\[([0-9]+)\]} [get_full_name $slice] -> index
+    foreach bit {0 1 2} {
+        dict lappend slice_number_pins [expr {($index >> $bit) & 1}] "[get_full_name $slice]/qt_data\[[expr {8 + $bit}]\]"
+    }
+}
+set_case_analysis 0 [get_pins [dict get $slice_number_pins 0]]
+# and then its one bits
+set_case_analysis 1 [get_pins [dict get $slice_number_pins 1]]
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
