@@ -35,6 +35,7 @@ set setup_repair_options {}
 set cap_margin  0
 set eco_hold_margin 0
 set eco_split_clock_nets 0
+set eco_shift_hold 0
 source flow/$level/route.tcl
 # The ECO's parasitics are extracted, so a level may repair with smaller
 # margins here than at global route, in its own eco.tcl
@@ -128,6 +129,18 @@ if {$::env(FLOW_ECO_REPAIR)} {
         unset_dont_use {HB*xp67_ASAP7*}
         set_dont_use $hold_barred_cells
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+        if {$eco_shift_hold} {
+            # Shift paths: the functional SDC holds scan_en, and at the
+            # top the clk chains' scan_in, by case analysis, so the flow
+            # had repaired no hold from a scan input. Set free, they are
+            # timed as in shift mode, where sign-off found 8 hold misses
+            # at SS from scan_in[79] (run 23). Setup stays as the
+            # functional SDC sets it, since this repair is for hold only.
+            set held [get_ports -quiet {scan_en scan_in[*]}]
+            unset_case_analysis $held
+            repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+            set_case_analysis 0 $held
+        }
         set_dont_use {HB*xp67_ASAP7*}
         # Hold buffers take over drivers' loads, as at the tree stage: 250
         # slew pins of the top became 415 without this (run 22)
@@ -146,7 +159,30 @@ if {$::env(FLOW_ECO_REPAIR)} {
         }
     }
 
+    # Only new and changed cells move: legalising every cell moved
+    # neighbours off their wires, and the router then met those wires
+    # away from their pins (run 22's 717,588 markers at 30% of the first
+    # pass, run 23's 13,000 over three passes at the slice).
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    # One site each side, as at the route stage, so that new cells leave
+    # their neighbours' pins reachable. Without it, and with only the
+    # touched nets' wires removed, the top's router stopped on the scan
+    # enable of u_curve_store.gen_knot[6].working_value[23]_reg, a pin
+    # without an access point (DRT-1231, run 24).
+    set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
 } else {
     puts "eco: repair left out (ECO_REPAIR=0)"
@@ -156,15 +192,15 @@ if {$::env(FLOW_ECO_REPAIR)} {
 # Routing again
 # ----------------------------------------------------------------------------
 
-# The router takes up every net again however few the repair changed.
-# With only the changed nets' wires removed it reached 717,588 markers at
-# 30% of its first pass (run 22, parasitics extracted in the session),
-# and with the extraction in a session of its own it stayed near 13,000
-# markers over three passes at the slice (run 23), where a full route
-# falls below 2,000 by then. Every signal net is therefore routed again,
-# on the route stage's guides and on new ones for the changed nets,
-# unless the repair only swapped cells for another flavour of the same
-# cell, which has the same footprint and pins.
+# Every signal net is routed again, on the route stage's guides and on
+# new ones for the changed nets, unless the repair only swapped cells for
+# another flavour of the same cell, which keeps its footprint and pins.
+# With only the touched nets' wires removed (those whose pins changed and
+# those of every new, resized or moved cell), the router took up every
+# net all the same and stayed at 14,595, 14,221 and 14,187 markers after
+# its first three passes at the slice, mostly metal spacing on M2 to M5
+# (run 24), where removing every wire gave 34,922, 14,535, 12,145 and
+# 6,511 (run 23).
 proc flavour_stem {state} {
     set master [lindex $state 3]
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
@@ -175,14 +211,18 @@ set changed 0
 set reshaped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    set reshaped_cell 0
     if {![dict exists $cells_before $name]} {
         incr changed
-        incr reshaped
+        set reshaped_cell 1
     } elseif {[dict get $cells_before $name] ne [cell_state $inst]} {
         incr changed
         if {[flavour_stem [dict get $cells_before $name]] ne [flavour_stem [cell_state $inst]]} {
-            incr reshaped
+            set reshaped_cell 1
         }
+    }
+    if {$reshaped_cell} {
+        incr reshaped
     }
 }
 foreach net [$block getNets] {
@@ -199,6 +239,8 @@ set rerouted    0
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
 
 if {$reshaped > 0} {
+    # the repaired database, before its wires are removed
+    write_db $build_dir/6_eco_repaired_$round.odb
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue

@@ -8,7 +8,11 @@
 # in 1,710 iterations (about 35 minutes, 1,916 buffers), so the ECO
 # repairs hold on the extracted parasitics of the routed top.
 set hold_repair 1
-set hold_repair_options {-max_buffer_percent 30}
+# Hold buffers keep 30 ps of setup slack: the repair times the nets that
+# it makes by wire load (EST-0027), and round 2's buffers on the curve
+# store's stage1_onehot[26] trunk left its stage 2 at -86.6 ps once
+# extracted (run 23).
+set hold_repair_options {-max_buffer_percent 30 -setup_margin 30}
 
 # repair_design on extracted parasitics, as on the slice
 set eco_slew_margin 10
@@ -18,3 +22,8 @@ set eco_cap_margin  10
 # slew limit at 96 pins (run 22). Their drivers are copied and the far
 # half of the sinks moved over.
 set eco_split_clock_nets 1
+
+# Hold repair on shift paths too: the functional SDC holds scan_en and the
+# clk chains' scan_in by case analysis, and sign-off's shift mode found 8
+# hold misses at SS from scan_in[79] into the quote merge (run 23).
+set eco_shift_hold 1
