@@ -36,6 +36,7 @@ set cap_margin  0
 set eco_hold_margin 0
 set eco_split_clock_nets 0
 set eco_shift_hold 0
+set detail_route_passes {}
 source flow/$level/route.tcl
 # The ECO's parasitics are extracted, so a level may repair with smaller
 # margins here than at global route, in its own eco.tcl
@@ -159,10 +160,8 @@ if {$::env(FLOW_ECO_REPAIR)} {
         }
     }
 
-    # Only new and changed cells move: legalising every cell moved
-    # neighbours off their wires, and the router then met those wires
-    # away from their pins (run 22's 717,588 markers at 30% of the first
-    # pass, run 23's 13,000 over three passes at the slice).
+    # Only new and changed cells move, so that the rest of the layout
+    # stays as the route stage placed and timed it.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -253,10 +252,17 @@ if {$reshaped > 0} {
     }
     puts "eco: wires of $rerouted nets removed"
 
+    # passes as the route stage, unless the level's eco.tcl sets its own
+    set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : $detail_route_passes}]
+    set end_iteration {}
+    if {$passes ne ""} {
+        set end_iteration [list -droute_end_iter $passes]
+    }
     detailed_route \
         -output_drc            $report_dir/6_eco_drc_$round.rpt \
         -drc_report_iter_step  10 \
-        -verbose               1
+        -verbose               1 \
+        {*}$end_iteration
     set channel [open $report_dir/6_eco_drc_$round.rpt]
     foreach line [split [read $channel] \n] {
         if {[string match "violation type:*" [string trim $line]]} {

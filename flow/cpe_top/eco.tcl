@@ -27,3 +27,9 @@ set eco_split_clock_nets 1
 # clk chains' scan_in by case analysis, and sign-off's shift mode found 8
 # hold misses at SS from scan_in[79] into the quote merge (run 23).
 set eco_shift_hold 1
+
+# The router's passes: the first round of run 24 held at 5 markers from
+# its 20th pass to past its 46th, about 3 minutes a pass. Markers left
+# after 25 passes stand in the round's report, and the next round routes
+# every net again.
+set eco_route_passes 25
