@@ -318,7 +318,7 @@ checks-top-bad:
 	tests/cases/views_bad.sh $(CHECK_LOGS)/bad/views > $(CHECK_LOGS)/bad/views_fault.log 2>&1; \
 	REPORT_DIR=$(CHECK_LOGS)/bad/views tests/views/run.sh $(CHECK_LOGS)/bad/views/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib \
 		> $(CHECK_LOGS)/bad/views.log 2>&1 && { echo "checks-top-bad: views passed its faulted input"; status=1; }; \
-	grep -q "^FAIL hold at FF" $(CHECK_LOGS)/bad/views.log || { echo "checks-top-bad: views missed the hold at FF"; status=1; }; \
+	grep -q "^FAIL hold at FF, out of the slices" $(CHECK_LOGS)/bad/views.log || { echo "checks-top-bad: views missed the hold at FF"; status=1; }; \
 	grep -E '^FAIL' $(CHECK_LOGS)/bad/views.log; \
 	[ $$status -eq 0 ] && echo "checks-top-bad: every faulted input was rejected"; \
 	exit $$status

@@ -195,6 +195,17 @@ set worst [expr {1e12 * [sta::worst_slack_cmd $side]}]
 set total [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
 set endpoints [sta::endpoint_violation_count $side]
 
+# Paths that leave a slice, the ones that the slice's views model at the
+# top (tests/views/run.sh compares the two)
+set slices [get_cells -quiet * -filter "ref_name == cpe_slice"]
+set slice_ends {}
+if {[llength $slices]} {
+    set slice_ends [find_timing_paths -path_delay $side \
+        -through [get_pins -of_objects $slices -filter "direction == output"] \
+        -group_path_count 1 -endpoint_path_count 1]
+}
+set slice_worst [expr {[llength $slice_ends] ? [format %.1f [get_property [lindex $slice_ends 0] slack]] : "none"}]
+
 set channel [open $report w]
 puts $channel [format "%-14s %s" mode $mode]
 puts $channel [format "%-14s %s" corner $corner]
@@ -202,6 +213,7 @@ puts $channel [format "%-14s %s" stage $stage]
 puts $channel [format "%-14s %.1f ps" wns $worst]
 puts $channel [format "%-14s %.1f ps" tns $total]
 puts $channel [format "%-14s %d" failing $endpoints]
+puts $channel [format "%-14s %s ps" slice_wns $slice_worst]
 close $channel
 report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 

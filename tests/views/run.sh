@@ -5,8 +5,9 @@
 
 # tests/views/run.sh FAST_VIEW SLOW_VIEW   (after make views and make flat-timing)
 #
-# The top's worst hold at FF through the views must come within 5 ps of
-# flat timing (checks/flat_timing.tcl, FLAT_MODE=func FLAT_CORNER=fast),
+# The top's worst hold at FF on paths that leave a slice must come within
+# 5 ps of flat timing's on the same paths (checks/flat_timing.tcl,
+# FLAT_MODE=func FLAT_CORNER=fast, its slice_wns line),
 # and setup at SS must match REFERENCE_VIEW, a view without earliest
 # arcs, within 1 ps on the quote merge's skid registers, on every path
 # out of a slice and on the whole top.
@@ -67,14 +68,14 @@ reference=$(session setup_slow_reference slow "$reference_view") || { echo "$ref
 # Checks
 # ----------------------------------------------------------------------------
 
-flat_worst=$(awk '$1 == "wns" { print $2 }' "$flat_log")
+flat_worst=$(awk '$1 == "slice_wns" { print $2 }' "$flat_log")
 case $flat_worst in
     -[0-9]*.[0-9]*|[0-9]*.[0-9]*) ;;
-    *) echo "views: no wns line in $flat_log"; exit 1 ;;
+    *) echo "views: no slice_wns figure in $flat_log"; exit 1 ;;
 esac
 
-hold_worst=$(figure "$hold" design_worst)
-hold_failing=$(figure "$hold" design_failing)
+hold_worst=$(figure "$hold" slice_worst)
+hold_failing=$(figure "$hold" slice_failing)
 hold_skid=$(figure "$hold" skid_worst)
 setup_worst=$(figure "$setup" skid_worst)
 setup_slice=$(figure "$setup" slice_worst)
@@ -96,11 +97,11 @@ check() {
     test "$verdict" = pass || status=1
 }
 
-check "hold at FF, whole top"          "$hold_worst"   "$flat_worst"       5
+check "hold at FF, out of the slices"  "$hold_worst"   "$flat_worst"       5
 check "setup at SS, skid registers"    "$setup_worst"  "$reference_worst"  1
 check "setup at SS, out of the slices"  "$setup_slice"  "$reference_slice"  1
 check "setup at SS, whole top"         "$setup_design" "$reference_design" 1
-echo "     hold at FF: $hold_failing endpoints failing through $fast_view, skid registers' worst $hold_skid ps"
+echo "     hold at FF: $hold_failing paths out of the slices failing through $fast_view, skid registers' worst $hold_skid ps"
 
 test $status -eq 0 && echo "views: pass" || echo "views: FAIL"
 exit $status
