@@ -39,7 +39,13 @@ are in ``constraints/``.
 
 The Liberty models are written from an SDC without the clock port's driving
 cell, one corner per session, so that each corner keeps its own
-clock-to-output arcs. The macros inside the block are the kit's
+clock-to-output arcs. Each output arc is followed by a copy whose delays
+are those of the output's earliest arrival, marked by ``sdf_cond :
+"1'b1"`` alone, so that a timer that reads the model takes the earliest
+arrival for hold and the latest for setup; a timer that merges the two
+arcs into one reads the latest for both, which hides hold misses at the
+receiving registers (about 121 ps on ``qt_data`` at FF, run 24). The
+macros inside the block are the kit's
 ``fakeram_256x64`` and ``fakeregfile_64x64``. Their views are typical only,
 so every timing figure of the block is an estimate in that respect.
 

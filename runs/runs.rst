@@ -60,4 +60,10 @@ stopped before that stage.
    23    57a897d    top       ECO, round 2       -113.2       -2,237.0        -37.6   0         0       --                   23_eco_rounds
    23    57a897d    top       sign-off timing 2  -93.5        --              -14.1   0         --      --                   23_eco_rounds
    23    57a897d    slice     ECO, routing       --           --              --      --        --      --                   23_eco_rounds
+   24    cfe6321    top       placement          -21.3        -128.2          --      --        --      4,441                24_views_and_port
+   24    cfe6321    top       clock tree         -22.0        -72.0           -104.8  --        --      --                   24_views_and_port
+   24    cfe6321    top       detailed route     -51.3        -1,032.5        -77.3   0         0       --                   24_views_and_port
+   24    d8969ae    top       ECO, stopped       --           --              --      --        --      --                   24_views_and_port
+   24    d8969ae    top       sign-off timing    -65.8        --              -66.4   0         --      --                   24_views_and_port
+   24    d8969ae    slice     ECO, stopped       --           --              --      --        --      --                   24_views_and_port
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

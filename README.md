@@ -14,23 +14,23 @@ the curve store, the sequencer, the spines and the interfaces.
 The design is **not signed off**. The slice was rebuilt with its stacked
 book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
 checks, routing, DRC and LVS among them, and ends open on 39 slew pins at
-SS (worst 120 ps). Its ECO, which now swaps drivers to faster flavours
-and repairs on extracted parasitics, was run in run 23, but the full
-re-route after it had not finished when the run was recorded. The top
-was built in run 22 on run 21's slice views with a clock tree split into
-register regions along the L, and finished in run 23 by a two-round ECO
-on its extracted parasitics. Its last whole `signoff run` (run 22)
-passed equivalence, the gate-level runs, crossings, grid, LVS, DRC,
-power, IR drop, corners, SDC and exceptions; the timing checks on run
-23's top leave slack, electrical, clocks and constrained open (setup
--93.5 ps over 37 endpoints, hold -14.1 ps at FF, 45 slew pins at SS, one
-clock pin over the slew limit at TT, 18 unconstrained endpoints). The RTL
-is frozen at commit c076bec (specification, section 14). After the freeze,
-each quote merge node was given its own registered select per 16 data
-bits, because the placed top's worst setup path ran from its one select
-(runs/13, section 13.4).
+SS (worst 120 ps). Its ECO was run again in run 24 and stopped in its
+full re-route (6,262 markers after four passes). Run 24 found that the
+slice's timing views carried only the latest clock-to-output arrival,
+which hid about 121 ps of hold at the top from the ECO and from sign-off;
+each view now also carries the earliest arrival (tests/views). The top was
+built again from placement in run 24 with the quote port's registers
+beside its pins, and finished from its routed database without an ECO:
+its sign-off timing checks give setup -65.8 ps over 35 endpoints (run 23:
+-93.5 ps over 37), hold -66.4 ps at FF over 1,178 endpoints, 164 slew
+pins at SS and 134 clock pins over 60 ps at TT, and constrained passes.
+The last whole `signoff run` of the top is run 22's. The RTL is frozen at
+commit c076bec (specification, section 14). After the freeze, each quote
+merge node was given its own registered select per 16 data bits, because
+the placed top's worst setup path ran from its one select (runs/13,
+section 13.4).
 
-![Routed cpe_top with six slices, run 23](runs/cpe_top_route.png)
+![Routed cpe_top with six slices, run 24](runs/cpe_top_route.png)
 
 ## Targets and results
 
@@ -40,27 +40,27 @@ measured figure, with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.2 ps, extracted | runs/21, 8b4d74f |
-| Main clock, top | 909 ps | sign-off setup -93.5 ps in func at SS over 37 endpoints: `quote_ready` into the quote port's clock gate, the curve store's stage1 one-hot into stage2 (-86.6 ps) and `book_data` into the book stage; flat timing with the stitched SPEF -86.7 ps over 43 endpoints | runs/23, 57a897d |
-| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: -14.1 ps over 11 endpoints in func, and -40.4 ps over 8 at SS in shift mode, after the two-round ECO; flat timing -64.9 ps over 576 | runs/21, runs/23 |
+| Main clock, top | 909 ps | sign-off setup -65.8 ps in func at SS over 35 endpoints, inside the curve store and from the sequencer into its clock gates, on the routed top without ECO; flat timing -65.8 ps over 41 endpoints | runs/24, cfe6321 |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top (routed, no ECO, views with earliest arcs): -66.4 ps over 1,178 endpoints at FF and -130.4 ps over 828 at SS; flat timing -71.5 ps over 1,168 | runs/21, runs/24 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
 | Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,583 routed | runs/21 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
-| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.61% of the L used on the finished top, fill left out | runs/12, runs/23 |
+| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.54% of the L used on the routed top, fill left out | runs/12, runs/24 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
 | Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.9 ps at SS and 38.5 ps at FF against 45 ps | runs/21 |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 142 of 490 on the top | runs/21, runs/23, checks/clock_layers.tcl |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 146 of 504 on the top | runs/21, runs/24, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 0.48% VDD, 0.57% VSS from the bump feed points (slice power from its views, an estimate) | runs/22 |
-| SLVT share | 28% | 1.2% of the slice's 51,583 cells, 4.1% of the top's 29,667 | runs/21, runs/23 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (its ECO unfinished); top: 45 pins over at SS, worst 228.8 ps, and 1 clock pin over 60 ps at TT (74.9 ps) | runs/21, runs/23 |
+| SLVT share | 28% | 1.2% of the slice's 51,583 cells, 2.9% of the top's 27,573 | runs/21, runs/24 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (its ECO stopped); top without ECO: 164 pins over at SS, worst 202.9 ps, and 134 clock pins over 60 ps at TT (130.3 ps) | runs/21, runs/24 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top (run 22): SIGNOFF FAIL, 21 passed, routing, DRC and LVS among them; open: slack, electrical, clocks, constrained; failed: levels (the slice is not signed off). Run 23's top had its timing checks only | runs/21, runs/22, runs/23 |
+| DRC, LVS, whole `signoff run` | pass | slice: SIGNOFF OPEN, 27 passed, open: electrical; top (run 22): SIGNOFF FAIL, 21 passed, routing, DRC and LVS among them; open: slack, electrical, clocks, constrained; failed: levels (the slice is not signed off). Runs 23 and 24 had the top's timing checks only | runs/21, runs/22, runs/24 |
 
 
 ## Using it
@@ -72,12 +72,12 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command: bench, coverage and mutants through `signoff`, the latency, four-state and scan shift simulations, the technology check and its bad input, the slice through placement with its floorplan check, and `signoff --early` on both levels |
+| `make check` | The test command: bench, coverage and mutants through `signoff`, the latency, four-state and scan shift simulations, the technology check and its bad input, the two-arc view case in both timers and its bad input, the slice through placement with its floorplan check, and `signoff --early` on both levels |
 | `make place LEVEL=cpe_slice` | One level up to a stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `abstract`); `ECO_REPAIR=0` leaves out the ECO's repair, `ECO_ROUNDS` sets its rounds (two at the top, one at the slice) |
 | `make views LEVEL=cpe_slice` | The hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make signoff` | Both levels to their views, `signoff run` of the slice and then the top, and the project's own scripts |
 | `make checks LEVEL=...`, `make checks-bad` | Clock layers, clock skew and insertion delay, SLVT share, and each on its bad input |
-| `make checks-top`, `make checks-top-bad` | Channels, utilization of the slice and the L, flat timing of both levels, and each on its bad input |
+| `make checks-top`, `make checks-top-bad` | Channels, utilization of the slice and the L, flat timing of both levels, the top timed through the slice views against flat timing, and each on its bad input |
 | `tests/scan/run.sh LEVEL` | Scan shift simulation through every chain of a level |
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases from the model |
 
@@ -89,8 +89,9 @@ The `signoff` command measures most targets. The project's own scripts cover
 the rest: the scan shift simulation (`tests/scan`), the four-state Icarus run
 (`tests/fourstate`), the latency test (`tests/latency`), flat timing across
 both levels, the clock layer report, clock skew and insertion delay, the SLVT
-share, slice and top utilization, and the channel rule (`checks/`). Each is
-seen to fail on a bad input under `tests/cases/`.
+share, slice and top utilization, and the channel rule (`checks/`), and the
+slice views' earliest arcs (`tests/views`). Each is seen to fail on a bad
+input under `tests/cases/`.
 
 ## Layout of the repository
 
@@ -109,36 +110,39 @@ seen to fail on a bad input under `tests/cases/`.
 
 ## Open items
 
-- Top timing (runs/23): setup misses at SS in functional mode run from
-  `quote_ready` into the quote port's clock gates, whose logic was placed
-  about 190 um from its pins (a placement region beside the west edge is
-  the planned fix), from the curve store's stage1 one-hot into stage2,
-  and from `book_data` into the book stage. Hold misses 11 endpoints by
-  up to 14.1 ps at FF, and 8 scan paths by up to 40.4 ps at SS in shift
-  mode. The clk chains' scan ports are held or untimed in functional mode
-  (constraints/cpe_top.func.sdc), as they carry data only in shift mode.
-- Top slew: 45 pins over the limit at SS and one clock pin over 60 ps at
-  TT after the two-round ECO; each round's repair precedes its full
-  re-route, which moves the parasitics again.
+- Top timing (runs/24): the top was finished from its routed database
+  without its ECO, whose first round was stopped in its router. Setup
+  misses at SS run inside the curve store (stage1 one-hot into stage2,
+  whose clock gates hang on different branches of the top's tree) and
+  from the sequencer into the curve store's pending clock gates. Hold,
+  slew and clock slew wait for the ECO.
+- Quote paths' hold: with the views' earliest arcs, the slices' quote
+  outputs miss hold at the quote merge's local nodes by up to about 61 ps
+  at FF, while setup at SS on the same paths leaves about 63 ps. The
+  top's tree clocks those nodes about 116 ps after the slices' emit
+  registers; balancing them to the slices, or padding the earliest path
+  inside the slice, is the next step (runs/24, section 24.5).
+- The flow's sessions hold both corners' derates, so the ECO's hold repair
+  at FF reads the capture clock 1.113 late instead of 1.05, about 20 ps
+  more pessimistic than sign-off (runs/24, section 24.1's session).
+- The ECO routes every signal net again: removing only the touched nets'
+  wires left the router on about 14,000 markers at the slice and stopped
+  it at the top on a pin without access (runs/23, runs/24). At the slice
+  a full re-route takes over two hours; the ECO now passes the route
+  stage's pass limit on (not yet run).
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
   the route stage does not yet.
-- Slice: 39 slew pins. Its ECO swaps five drivers to faster flavours and
-  buffers the rest, but the full re-route after it had not finished in
-  run 23. The slice's tree stage was built before a later edit of
-  `flow/common/scan_reorder.tcl`, so `make` runs it again from the
-  committed files.
-- The ECO routes every signal net again when its repair changes a cell
-  beyond a flavour swap: removing only the changed nets' wires did not
-  keep the router to them (runs/22, runs/23).
-- The top's second ECO round was run by hand on the first round's
-  database after a name clash stopped it (fixed in 57a897d); make runs
-  both rounds from the routed top.
+- Slice: 39 slew pins (run 21). The slice's tree stage was built before a
+  later edit of `flow/common/scan_reorder.tcl`, so `make` runs it again
+  from the committed files.
+- The top's stages were built on the slice views without earliest arcs
+  up to routing and with the SDC before commit 8b346cc; both have changed
+  since, so `make` builds the top again from its floorplan.
 - Clock skew: the finished slice has the balanced tree of run 14 (own
   check 48.9 ps at SS against 45 ps; sign-off's clock checks pass, run 21).
-  The top's port registers now lie within sign-off's limit of their mean
-  (runs/22).
+  The top's own check reads 711.8 ps at SS over every register (run 24).
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
   stage writes and `make power-sources` copies; `make signoff` fails when
@@ -175,10 +179,8 @@ seen to fail on a bad input under `tests/cases/`.
   exclude that.
 - Cell counts stand above the plan: slice 38,397 synthesized against 26,000
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
-- Flat timing reads one stitched SPEF of both levels: on run 23's top,
-  setup -86.7 ps and hold -64.9 ps over 576 endpoints at FF, not yet read
-  path by path. The scan shift simulation passes on run 23's top (82
-  chains).
-- Own clock checks on run 23's top: 142 of 490 trunk nets below M5, and
-  skew over every register 709.7 ps at SS.
+- Flat timing reads one stitched SPEF of both levels: on run 24's top,
+  setup -65.8 ps and hold -71.5 ps over 1,168 endpoints at FF (paths out
+  of the slices -59.1 ps). The scan shift simulation passes on run 24's
+  top (82 chains).
 - `make check` took about 17 minutes on a clean clone with an empty HOME at 57a897d, beside two routers, with 15 steps passed.
