@@ -183,4 +183,4 @@ input under `tests/cases/`.
   setup -65.8 ps and hold -71.5 ps over 1,168 endpoints at FF (paths out
   of the slices -59.1 ps). The scan shift simulation passes on run 24's
   top (82 chains).
-- `make check` took about 17 minutes on a clean clone with an empty HOME at 57a897d, beside two routers, with 15 steps passed.
+- `make check` took about 19 minutes on a clean clone with an empty HOME at 2791b5a, beside one router, with 17 steps passed.
