@@ -160,9 +160,11 @@ route: cts
 # and a half at the slice), unless the level's eco.tcl lists the round in
 # eco_flavour_rounds: such a round only swaps cells for another flavour of
 # the same cell and routes nothing again. The top's second round is one.
+# A round in eco_keep_wires_rounds removes only the changed nets' wires,
+# and the router then works incrementally. The top's third round is one.
 # The settings are kept in a file among the stage's inputs.
 ECO_REPAIR ?= 1
-ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),2,1)
+ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),3,1)
 
 ECO_COMMAND = for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	export FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) FLOW_ECO_REPAIR=$(ECO_REPAIR); \

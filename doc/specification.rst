@@ -833,8 +833,13 @@ of a slice with a trial tree of its own. They are estimates.
 
 Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
-resistance low over the service life. Clock nets are routed with double
-spacing at each layer's own width (rule ``CLOCK_1W2S``). The double width
+resistance low over the service life. The plan routes clock nets with
+double spacing at each layer's own width (rule ``CLOCK_1W2S``). As built,
+only the slice's leaf nets carry it: the slice's trunks leave the rule
+for global routing, and the detailed router, which reads its design at
+pin access before that, routed them without it (run 26); the top's
+clock nets are routed without the rule until its delay chains beside
+the corner are spread (run 18). The double width
 of the original clock rule is not built, because the kit allows only
 rectangles on every routing layer, and a double-width wire that joins a
 pin or a via enclosure of single width is not a rectangle (run 11). The

@@ -37,6 +37,7 @@ set eco_hold_margin 0
 set eco_split_clock_nets 0
 set eco_shift_hold 0
 set eco_flavour_rounds {}
+set eco_keep_wires_rounds {}
 set detail_route_passes {}
 source flow/$level/route.tcl
 # The ECO's parasitics are extracted, so a level may repair with smaller
@@ -81,6 +82,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $input_spef
 }
 stage_report::figures eco_before $report_dir/6_eco_before_$round.rpt
+
+# Trunks routed without the clock rule by the route stage stay without it
+# here, in the database too, so that the router takes their wires as they
+# are (flow/common/route.tcl).
+if {!$clock_rule_on_trunks} {
+    set bare_trunks [repair::bare_trunks $block]
+    puts "eco: [expr {[llength $bare_trunks] / 2}] trunk nets without the clock rule"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -262,20 +271,55 @@ if {!$flavour_round} {
     global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
 }
 
+# A round that keeps wires removes only those of the changed nets: nets
+# whose pins changed and nets on a new, resized or moved cell. The global
+# router's end of incremental mode has already removed the wires of the
+# nets that it routed again. The detailed router then works incrementally
+# (its first passes take up only unrouted nets, since the others carry
+# their routing), where a database without wires has every net routed
+# afresh. On the top's routed ECO database, the router kept every wire
+# and took its 20 markers to 14 in four passes of about 5 minutes (a
+# probe, run 26).
+set keep_wires [expr {$round in $eco_keep_wires_rounds}]
 if {$reshaped > 0} {
     # the repaired database, before its wires are removed
     write_db $build_dir/6_eco_repaired_$round.odb
+    set touched {}
+    if {$keep_wires} {
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    dict set touched [$net getName] 1
+                }
+            }
+        }
+        foreach net [$block getNets] {
+            set name [$net getName]
+            if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+                dict set touched $name 1
+            }
+        }
+    }
+    set unrouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial]} {
             continue
         }
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
+        if {$wire eq "NULL"} {
+            incr unrouted
+        } elseif {!$keep_wires || [dict exists $touched [$net getName]]} {
             odb::dbWire_destroy $wire
             incr rerouted
         }
     }
-    puts "eco: wires of $rerouted nets removed"
+    puts "eco: wires of $rerouted nets removed, $unrouted nets without a wire before (removed by the global router or new)"
+    incr rerouted $unrouted
 
     # passes as the route stage, unless the level's eco.tcl sets its own
     set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : $detail_route_passes}]

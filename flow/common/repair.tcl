@@ -30,4 +30,30 @@ namespace eval repair {
         repair_design {*}$args
         hold_ports $held
     }
+
+    # Trunk nets, as the global router tells them: clock nets with a rule
+    # that reach no register or memory clock pin. The rule is taken off
+    # them; the names and rules taken off are returned.
+    proc bare_trunks {block} {
+        set bare {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL"} {
+                continue
+            }
+            set leaf 0
+            foreach iterm [$net getITerms] {
+                set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
+                    set leaf 1
+                    break
+                }
+            }
+            if {!$leaf} {
+                $net setNonDefaultRule NULL
+                lappend bare [$net getName] [$rule getName]
+            }
+        }
+        return $bare
+    }
 }

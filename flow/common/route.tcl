@@ -75,28 +75,15 @@ puts "route: $ruled_clock_nets clock nets routed with [expr {$clock_rule_in_rout
 
 # Trunk nets, as the global router tells them: clock nets that reach no
 # register or memory clock pin. Where the level asks, they leave the
-# clock rule for global routing and get it back for detailed routing.
+# clock rule. The rule stays off for detailed routing too: the detailed
+# router reads its design once, at the pin access below, so a rule put
+# back after global routing never reached it. Run 21's slice had the rule
+# put back in the database only; read with it, the routed slice showed
+# the router 6,003 markers by 30% of a pass, and none without it (run 26).
 set bare_trunks {}
 if {!$clock_rule_on_trunks} {
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule eq "NULL"} {
-            continue
-        }
-        set leaf 0
-        foreach iterm [$net getITerms] {
-            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            if {$pin ne "NULL" && [get_property $pin is_register_clock]} {
-                set leaf 1
-                break
-            }
-        }
-        if {!$leaf} {
-            $net setNonDefaultRule NULL
-            lappend bare_trunks [$net getName] $rule
-        }
-    }
-    puts "route: [expr {[llength $bare_trunks] / 2}] trunk nets without the clock rule in global route"
+    set bare_trunks [repair::bare_trunks $block]
+    puts "route: [expr {[llength $bare_trunks] / 2}] trunk nets without the clock rule"
 }
 
 # ----------------------------------------------------------------------------
@@ -176,13 +163,6 @@ write_db $build_dir/6_global_route.odb
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-
-foreach {name rule} $bare_trunks {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-        $net setNonDefaultRule $rule
-    }
-}
 
 # layers as set for global route
 set end_iteration {}

@@ -7,3 +7,10 @@
 # and 20% are for estimates; here a 10% margin aims at 81 ps.
 set eco_slew_margin 10
 set eco_cap_margin  10
+
+# The round keeps the wires of every unchanged net. Routing every net
+# again went 39,218, 14,790, 12,476 and 6,283 markers over four passes and
+# was stopped after 2 hours 44 minutes (run 25): the route stage had left
+# the trunks without the clock rule, and the ECO's router read them with
+# it (flow/common/route.tcl).
+set eco_keep_wires_rounds {1}

@@ -40,3 +40,13 @@ set eco_route_passes 25
 # the quote paths took 395 ps at SS once extracted, 63.6 ps more than the
 # path had (flat timing, run 25).
 set eco_flavour_rounds {2}
+
+# The third round repairs again on the parasitics extracted after the
+# flavour round: the first round's hold buffers and wire buffers were
+# sized on wire load models, and run 25's sign-off found 125 pins over the
+# slew limit at SS behind them (wire9431, a BUFx2, at 228 ps into
+# wire9430; HB2xp67 hold buffers at up to 175 ps), and 13 hold misses at
+# FF on scan hops. It keeps the wires of every unchanged net, and its
+# router also takes up the 20 markers that the first round left in the
+# clock corner.
+set eco_keep_wires_rounds {3}
