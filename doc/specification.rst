@@ -835,11 +835,13 @@ Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
 resistance low over the service life. The plan routes clock nets with
 double spacing at each layer's own width (rule ``CLOCK_1W2S``). As built,
-only the slice's leaf nets carry it: the slice's trunks leave the rule
-for global routing, and the detailed router, which reads its design at
-pin access before that, routed them without it (run 26); the top's
-clock nets are routed without the rule until its delay chains beside
-the corner are spread (run 18). The double width
+neither level keeps it. Read back with the rule, the routed slice's
+clock wires break its spacing at thousands of places (run 26): its
+trunks leave the rule for routing, and its leaf nets, though routed with
+it, do not keep it as read back, for a cause not yet found; the slice's
+ECO therefore takes the rule off its clock nets. The top's clock nets
+are routed without the rule until its delay chains beside the corner are
+spread (run 18). The double width
 of the original clock rule is not built, because the kit allows only
 rectangles on every routing layer, and a double-width wire that joins a
 pin or a via enclosure of single width is not a rectangle (run 11). The

@@ -38,6 +38,7 @@ set eco_split_clock_nets 0
 set eco_shift_hold 0
 set eco_flavour_rounds {}
 set eco_keep_wires_rounds {}
+set eco_clock_rule_off 0
 set detail_route_passes {}
 source flow/$level/route.tcl
 # The ECO's parasitics are extracted, so a level may repair with smaller
@@ -83,12 +84,21 @@ foreach corner {slow fast} {
 }
 stage_report::figures eco_before $report_dir/6_eco_before_$round.rpt
 
-# Trunks routed without the clock rule by the route stage stay without it
-# here, in the database too, so that the router takes their wires as they
-# are (flow/common/route.tcl).
-if {!$clock_rule_on_trunks} {
-    set bare_trunks [repair::bare_trunks $block]
-    puts "eco: [expr {[llength $bare_trunks] / 2}] trunk nets without the clock rule"
+# A level whose routed clock wires break the clock rule's spacing, as the
+# router reads them, takes the rule off every clock net here, in the
+# database too, so that the router keeps those wires as they are. Read
+# with the rule on every clock net, run 21's routed slice showed the
+# router 6,003 markers by 30% of a pass; with it on the leaf nets alone,
+# 1,022; with it on none, none after the whole pass (run 26).
+if {$eco_clock_rule_off} {
+    set bare_clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr bare_clock_nets
+        }
+    }
+    puts "eco: $bare_clock_nets clock nets without the clock rule"
 }
 
 # ----------------------------------------------------------------------------
@@ -225,13 +235,12 @@ if {$flavour_round} {
 
 # Every signal net is routed again, on the route stage's guides and on
 # new ones for the changed nets, unless the repair only swapped cells for
-# another flavour of the same cell, which keeps its footprint and pins.
-# With only the touched nets' wires removed (those whose pins changed and
-# those of every new, resized or moved cell), the router took up every
-# net all the same and stayed at 14,595, 14,221 and 14,187 markers after
-# its first three passes at the slice, mostly metal spacing on M2 to M5
-# (run 24), where removing every wire gave 34,922, 14,535, 12,145 and
-# 6,511 (run 23).
+# another flavour of the same cell, which keeps its footprint and pins, or
+# the round keeps wires (below). Keeping the touched nets' wires out only,
+# run 24's slice ECO stayed at 14,595, 14,221 and 14,187 markers after its
+# first three passes, mostly metal spacing on M2 to M5: its clock nets
+# carried the clock rule, whose spacing their routed wires break as the
+# router reads them (run 26).
 proc flavour_stem {state} {
     set master [lindex $state 3]
     regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem

@@ -75,11 +75,13 @@ puts "route: $ruled_clock_nets clock nets routed with [expr {$clock_rule_in_rout
 
 # Trunk nets, as the global router tells them: clock nets that reach no
 # register or memory clock pin. Where the level asks, they leave the
-# clock rule. The rule stays off for detailed routing too: the detailed
-# router reads its design once, at the pin access below, so a rule put
-# back after global routing never reached it. Run 21's slice had the rule
-# put back in the database only; read with it, the routed slice showed
-# the router 6,003 markers by 30% of a pass, and none without it (run 26).
+# clock rule, for detailed routing too. Run 21's route stage put the rule
+# back before detailed routing, in the database; but the router reads its
+# design at the pin access below, before that, and read with the rule,
+# the routed slice showed a new router session 6,003 markers by 30% of a
+# pass, 1,022 with the rule on the leaf nets alone, and none after a
+# whole pass without it (run 26). Why the leaf nets, which kept the rule
+# throughout, also break its spacing as read back is not known.
 set bare_trunks {}
 if {!$clock_rule_on_trunks} {
     set bare_trunks [repair::bare_trunks $block]
