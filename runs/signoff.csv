@@ -2,18 +2,18 @@ name,figure,value
 cpe_slice,bench_reval_cycles,1047
 cpe_slice,bench_traffic_end_ns,18150
 cpe_slice,bench_traffic_start_ns,15263
-cpe_slice,cell_area_um2,7472.51
+cpe_slice,cell_area_um2,7473.39
 cpe_slice,core_area_um2,23654.6
 cpe_slice,die_area_um2,23990.9
 cpe_slice,excepted_endpoints,0
 cpe_slice,exceptions,2
-cpe_slice,hold_slack_ns,0.012178
+cpe_slice,hold_slack_ns,0.012198
 cpe_slice,period_ns,0.909
-cpe_slice,power_mw,94.8832
-cpe_slice,setup_slack_ns,0.010245
+cpe_slice,power_mw,94.8874
+cpe_slice,setup_slack_ns,0.010446
 cpe_slice,synth_cells,38385
 cpe_slice,timed_endpoints,25996
-cpe_slice,wire_length_um,329919
+cpe_slice,wire_length_um,329902
 cpe_top,bench_reval_cycles,1047
 cpe_top,bench_traffic_end_ns,18150
 cpe_top,bench_traffic_start_ns,15263

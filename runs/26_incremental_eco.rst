@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. 26_incremental_eco.rst : ECO rounds that keep wires, the clock rule as
+.. routed, the slice's ECO and sign-off, the top's third round
+.. ===========================================================================
+
+=====================================================================
+Run 26: ECO rounds that keep wires, and the clock rule as routed
+=====================================================================
+
+Run 25 left the slice open on 39 slew pins, with its ECO stopped a third
+time in a full re-route that converged several times more slowly than the
+route stage's, and the top with 20 router markers in the clock corner (so
+routing and LVS failed), hold misses on scan hops and 125 slew pins. This
+run finds why the slice's ECO router was slow, makes ECO rounds that keep
+the wires of unchanged nets, and runs the slice's ECO, the top's third
+round and the sign-off of both levels. Every stage was run by its stage
+command on the databases in ``build/``, as in run 25.
+
+26.1 The router on a routed database
+====================================
+
+Three probes (scripts under ``/var/cache``, not committed) read a routed
+database and ran ``detailed_route`` again, every wire kept:
+
+.. table:: Table 1. The router again on routed databases
+
+   ===================================  =======  ==========================================  ========
+   Database and clock rule              Threads  Markers after each pass                     Time
+   ===================================  =======  ==========================================  ========
+   Run 25's top (its ``6_eco.odb``),    6        20 20 20 14 14 7 7 7 7 3 1 0                1,259 s
+   as stored (no rule on clock nets)
+   Run 21's slice (``6_route.odb``),    4        6,003 by 30% of the first pass              stopped
+   rule on all 1,814 clock nets
+   The same, rule on the 844 leaf       5        1,022 by 30% of the first pass              stopped
+   nets only
+   The same, rule on no net             4        0 after the first pass                      312 s
+   ===================================  =======  ==========================================  ========
+
+The router takes up a routed database incrementally: its first passes,
+which route every net afresh in a database without wires, then work only
+on nets without routing (the router's source switches them to an
+incremental mode once any net carries routing), and later passes only on
+markers. On the top this cleared run 25's 20 markers in the clock corner
+in 12 passes.
+
+On the slice, the clock rule decides it. The slice's route stage takes
+the rule off its 970 trunk nets for global routing (with it, global
+routing stopped on GRT-0229) and put it back in the database before
+detailed routing; but the router reads its design at the pin access
+ahead of global routing, so it never saw the rule on the trunks. Why the
+leaf nets, which carried the rule throughout, also break its spacing as
+read back is not known. Read with the rule, the routed slice looks to a
+new router session like thousands of spacing markers, which is what run
+24's ECO (wires of the touched nets removed, 14,595 markers after the
+first pass) and run 25's (every wire removed, routed again with the rule
+on every clock net, 6,283 markers after four passes) ran into.
+
+The router's own checker (``check_drc``) on run 21's ``6_route.odb`` as
+stored found 272 markers (161 end-of-line keep-out, 38 corner spacing, 37
+metal spacing, 29 end-of-line spacing, 7 minimum width), all on signal
+nets, where the route stage's router ended at 2 and sign-off's routing
+check passed run 21's final database. This was not followed further.
+
+26.2 Flow changes
+=================
+
+- ``eco_keep_wires_rounds`` (commit 6e03ce0): such a round removes only the
+  wires of the nets whose pins changed and of the nets on a new, resized
+  or moved cell; the global router's end of incremental mode has already
+  removed the wires of the nets it routed again. The top's third round
+  and the slice's round keep wires; ``ECO_ROUNDS`` is 3 at the top.
+- ``eco_clock_rule_off`` (commit 5288608): the slice's ECO takes the
+  clock rule off its clock nets, in the database too, so the router keeps
+  their wires as they are and the database says what is built. The route
+  stage no longer puts the rule back on the trunks after global routing,
+  which never reached the router. The specification (section 10) now says
+  that neither level keeps the clock rule as built.
+- The first start of the top's third round failed in its script (``wrong
+  # args: extra words after "else" clause``) after its repair: the ECO
+  script was edited while the run was reading it. The round was started
+  again unchanged.
+
+26.3 The slice's ECO
+====================
+
+One round on run 21's routed slice (18:23 to 18:31, 8 threads, its
+extraction of 17:36 reused): 1,814 clock nets without the rule, the same
+5 flavour swaps as run 25 (``hold16014`` to SL, ``record_weight[5]_reg``
+to SL, three hold buffers to L), ``repair_design`` at a 10% margin found
+20 slew violations (14 cells resized, 8 buffers in 7 nets); 40 cells and
+nets changed; 172 nets without a wire, routed with 0 markers after the
+first pass. The whole round took 445 s, against 2 hours 44 minutes stopped
+in run 25. Its stage report on the extracted result:
+
+.. table:: Table 2. The slice before and after its ECO (stage reports)
+
+   ========================  ==========  ==========
+   Figure                    Before      After
+   ========================  ==========  ==========
+   Cells                     51,583      51,591
+   Setup at SS, WNS          +1.7 ps     +1.8 ps
+   Hold at FF, WNS           +7.5 ps     +7.4 ps
+   Slew violations           39          0
+   Skew at SS / FF           120.1 / 79.6 ps  120.3 / 79.8 ps
+   ========================  ==========  ==========
+
+The final stage (80 s) and the views (one session a corner, 93 s) were
+then run.
+
+26.4 The top's third round
+==========================
+
+On run 25's top after its flavour round (``6_eco_2.odb``, a copy of that
+run's ``6_eco.odb``), with run 21's slice views, 17:32 to 18:05 at 6
+threads:
+
+- 2 drivers swapped to a faster flavour; ``repair_design`` at a 10% margin
+  found 231 slew violations (105 cells resized, 115 buffers in 157 nets);
+  setup repair on 17 endpoints, -25.7 to -5.5 ps on its own figures (8
+  cells resized, pins swapped on 6);
+- hold repair found 185 endpoints at -41.4 ps and stopped at -18.4 ps with
+  3 buffers and 1 resize (RSZ-0064; it keeps 30 ps of setup); the shift
+  repair added 3 more; ``repair_design`` again found 60 slew violations;
+  setup on 2 endpoints -17.7 to -0.7 ps; 2 clock leaf nets split;
+- 772 cells and nets changed, 341 cells legalized (up to 66.3 um), 1,093
+  nets without a wire after the global router's end of incremental mode,
+  and no other wire removed.
+
+The router's markers after each pass::
+
+   4368 647 521 202 151 141 128 118 112 97 92 82 28 18 18 18 1 1 1 0
+
+The round took 2,102 s. Its stage report (both corners' derates in one
+session, as before): setup at SS -25.9 ps (TNS -268.5 ps), hold at FF
+-19.2 ps (TNS -164.6 ps), 44 slew violations (130 before), 30,615 cells.
+The final stage was run once at 18:09 with run 21's slice layout, and
+again at 18:39 with the slice of section 26.3.
+
+26.5 Sign-off of the slice
+==========================
+
+The whole ``signoff run`` of the slice (``-j 8 --record``, 18:41 to
+18:51, on the final database of section 26.3 and its views) passes. Its
+first start, four minutes earlier, was stopped: with nothing left over the
+slew limit, the pending row ``cpe_slice:electrical`` failed the check
+("nothing fails under the pending row"), and the row was removed. The
+run's lines::
+
+   signoff 1.6d: cpe_slice (block, asap7); logs in /var/cache/umpqua-cpe/build/signoff/cpe_slice
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  structure    7 of 7 items passed, 37 s
+           note: constant outputs that are listed: 5
+   PASS  grid         7 of 7 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 119 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+   PASS  bench        15 of 15 items passed, 124 s
+           note: tested through a level above, as cpe_tb.dut.gen_slice[0].u_slice, cpe_tb.dut.gen_slice[1].u_slice, cpe_tb.dut.gen_slice[2].u_slice, cpe_tb.dut.gen_slice[3].u_slice, cpe_tb.dut.gen_slice[4].u_slice and 1 more
+   PASS  lvs          7 of 7 items passed, 125 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_64x64
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  crossings    2 of 2 items passed, 131 s
+           note: mode shift only shifts scan chains, and was not searched
+           note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+   PASS  parasitics   3 of 3 items passed, 189 s
+   PASS  electrical   13 of 13 items passed, 189 s
+           note: neither Liberty nor the SDC limits fanout
+   PASS  slack        36 of 36 items passed, 189 s
+           note: paths that touch fakeram_256x64, fakeregfile_64x64 are estimates: the timing views are typical only
+   PASS  corners      11 of 11 items passed, 189 s
+           note: one set of RC rules serves the slow and the fast corner
+   PASS  rtl          6 of 6 items passed, 214 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 7 more
+   PASS  coverage     3 of 3 items passed, 300 s
+           note: 27 points in constant functions, or in code that constants switch off, are not counted
+           note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+           note: branches: 100.0% by the design's own bench alone, which is what binds at a release
+   PASS  routing      6 of 6 items passed, 336 s
+   PASS  macros       11 of 11 items passed, 357 s
+   PASS  power        3 of 3 items passed, 449 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: the power of fakeregfile_64x64, fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   PASS  constrained  19 of 19 items passed, 461 s
+   PASS  exceptions   3 of 3 items passed, 461 s
+   PASS  clocks       10 of 10 items passed, 461 s
+   PASS  sdc          22 of 22 items passed, 461 s
+   PASS  gatesim      24 of 24 items passed, 487 s
+   PASS  drc          3 of 3 items passed, 542 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x64, fakeregfile_64x64
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+           note: 33321 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  ir           2 of 2 items passed, 567 s
+           note: static, with ideal supplies: VSS over its 65 pin shapes on M6; VDD over its 65 pin shapes on M6
+   PASS  mutants      2 of 2 items passed, 587 s
+           note: all: 90.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 8 (all): rtl/cpe_slice.v:83: book_address[10] inverted (Yosys's $dff, pin Q, bit 10 of 11)
+           note: survivor 11 (all): rtl/cpe_clock_gate.v:18: u_lane0.u_math.u_product_gate.open_latched stuck at 1
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 90 (control): rtl/cpe_price_emit.v:191: u_engine.u_emit.issue stuck at 1 as the condition of 'read_local <= read_instrument;', in the logic of u_engine.u_emit.read_local
+           note: survivor 101 (control): rtl/cpe_lane.v:102: u_lane1.u_index.load_write stuck at 1 in 'load_write & (load_address[9:8] == BANK)', in the logic of u_lane1.g_book[2].u_book.enable
+           note: survivor 109 (control): rtl/cpe_lane.v:103: 'read_address[9:8] == BANK' stuck at 1 in 'fire & (read_address[9:8] == BANK)', in the logic of u_lane0.g_book[1].u_book.enable
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_reval_cycles=1047 bench_traffic_start_ns=15263 bench_traffic_end_ns=18150 synth_cells=38385 die_area_um2=23991 core_area_um2=23655 cell_area_um2=7473.4 wire_length_um=3.299e+05 power_mw=94.887 period_ns=0.909 setup_slack_ns=0.010446 hold_slack_ns=0.012198 timed_endpoints=25996 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS cpe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
