@@ -94,15 +94,15 @@ in run 25. Its stage report on the extracted result:
 
 .. table:: Table 2. The slice before and after its ECO (stage reports)
 
-   ========================  ==========  ==========
-   Figure                    Before      After
-   ========================  ==========  ==========
-   Cells                     51,583      51,591
-   Setup at SS, WNS          +1.7 ps     +1.8 ps
-   Hold at FF, WNS           +7.5 ps     +7.4 ps
-   Slew violations           39          0
-   Skew at SS / FF           120.1 / 79.6 ps  120.3 / 79.8 ps
-   ========================  ==========  ==========
+   ========================  ================  ================
+   Figure                    Before            After
+   ========================  ================  ================
+   Cells                     51,583            51,591
+   Setup at SS, WNS          +1.7 ps           +1.8 ps
+   Hold at FF, WNS           +7.5 ps           +7.4 ps
+   Slew violations           39                0
+   Skew at SS / FF           120.1 / 79.6 ps   120.3 / 79.8 ps
+   ========================  ================  ================
 
 The final stage (80 s) and the views (one session a corner, 93 s) were
 then run.

@@ -9,7 +9,7 @@ in ASAP7 for the long-life grade at 1.1 GHz, as two levels: `cpe_slice`,
 hardened once and placed six times, and `cpe_top`, an L-shaped top that holds
 the curve store, the sequencer, the spines and the interfaces.
 
-![Routed cpe_slice, run 21](runs/cpe_slice_route.png)
+![Routed cpe_slice, run 26](runs/cpe_slice_route.png)
 
 The design is **not signed off**. The slice was rebuilt with its stacked
 book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
@@ -37,19 +37,19 @@ measured figure, with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.2 ps, extracted | runs/21, 8b4d74f |
+| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted | runs/26, 5288608 |
 | Main clock, top | 909 ps | sign-off setup -0.9 ps in func at SS over 1 endpoint (`book_data[10]` into the book stage), after the ECO and its flavour round; flat timing -33.6 ps over 7 endpoints | runs/25, 88b218f |
 | Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off -20.7 ps over 13 endpoints at FF, -17.4 ps over 2 at SS, mostly scan hops in the curve store; flat timing -20.7 ps over 14 | runs/21, runs/25 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
-| Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,583 routed | runs/21 |
+| Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,591 routed | runs/26 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.54% of the L used on the routed top, fill left out | runs/12, runs/24 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
-| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.9 ps at SS and 38.5 ps at FF against 45 ps | runs/21 |
+| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.8 ps at SS and 38.6 ps at FF against 45 ps | runs/26 |
 | Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 154 of 506 on the top | runs/21, runs/25, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 0.48% VDD, 0.57% VSS from the bump feed points (slice power from its views, an estimate) | runs/22 |
