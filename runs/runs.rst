@@ -69,4 +69,8 @@ stopped before that stage.
    25    cbffc23    top       ECO, round 1       -80.6        -2,202.2        -27.9   --        20      --                   25_eco_and_flavours
    25    b558b34    top       ECO, flavours      -70.9        -2,588.8        -39.5   --        20      --                   25_eco_and_flavours
    25    cbffc23    slice     ECO, stopped       --           --              --      --        --      --                   25_eco_and_flavours
+   26    6e03ce0    top       ECO, round 3       -25.9        -268.5          -19.2   --        0       --                   26_incremental_eco
+   26    5288608    slice     ECO, keep wires    +1.8         0               +7.4    --        0       --                   26_incremental_eco
+   26    f2ca566    slice     sign-off, PASS     +10.4        0               +12.2   --        0       7,473.4              26_incremental_eco
+   26    f2ca566    top       sign-off, FAIL     -5.7         -8.4            +1.0    --        0       --                   26_incremental_eco
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

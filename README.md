@@ -11,24 +11,18 @@ the curve store, the sequencer, the spines and the interfaces.
 
 ![Routed cpe_slice, run 26](runs/cpe_slice_route.png)
 
-The design is **not signed off**. The slice was rebuilt with its stacked
-book SRAMs one M4 track apart (run 21): its whole `signoff run` passes 27
-checks, routing, DRC and LVS among them, and ends open on 39 slew pins at
-SS (worst 120 ps). Its ECO, which routes every signal net again, was run a
-third time in run 25 and stopped again: its router converges several times
-more slowly than the route stage's on the same guides, for a cause not yet
-found. The top of run 24 was finished in run 25 by an ECO on its routed
-database (2,654 hold buffers, 122 slew buffers, a full re-route that left
-20 markers in the clock corner) and a second round that only swaps cells
-for another flavour and routes nothing. Flat timing of both levels then
-gives setup -33.6 ps over 7 endpoints at SS and hold -20.7 ps over 14 at
-FF (run 24: -65.8 ps over 41 and -71.5 ps over 1,168). Run 25's whole `signoff run` of the top gives setup -0.9 ps over 1 endpoint at SS, hold -20.7 ps over 13 endpoints at FF, 125 slew pins at SS and 3 clock pins over 60 ps at TT, and fails routing and LVS on the router's 20 markers (5 shorts) where the clock trunk turns at the logic column's corner; its DRC check had not ended when this was written (runs/25). The
+The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS
+with 28 checks passed (run 26), after an ECO that keeps the wires of every
+unchanged net took its 39 slew pins to none and routed 172 nets with no
+router marker in 445 s. The design as a whole is **not signed off**: the top fails sign-off on static IR drop (3.55% on VSS and 3.40% on VDD against 1.75%, worst at the slices, once each slice counts with its own run's 94.9 mW) and is open on setup (-5.7 ps over 4 endpoints at SS), on 44 slew pins and on 3 clock pins at TT; the top's whole `signoff run` passes the other 25 checks, routing, DRC, LVS and levels among them (run 26). Flat timing of both levels fails by
+59.2 ps at SS on paths from the spine's book registers into three slices,
+which sign-off through the slice views does not see (runs/26). The
 RTL is frozen at commit c076bec (specification, section 14). After the
 freeze, each quote merge node was given its own registered select per 16
 data bits, because the placed top's worst setup path ran from its one
 select (runs/13, section 13.4).
 
-![Routed cpe_top with six slices, run 25](runs/cpe_top_route.png)
+![Routed cpe_top with six slices, run 26](runs/cpe_top_route.png)
 
 ## Targets and results
 
@@ -38,8 +32,8 @@ measured figure, with the run and commit that made it.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted | runs/26, 5288608 |
-| Main clock, top | 909 ps | sign-off setup -0.9 ps in func at SS over 1 endpoint (`book_data[10]` into the book stage), after the ECO and its flavour round; flat timing -33.6 ps over 7 endpoints | runs/25, 88b218f |
-| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off -20.7 ps over 13 endpoints at FF, -17.4 ps over 2 at SS, mostly scan hops in the curve store; flat timing -20.7 ps over 14 | runs/21, runs/25 |
+| Main clock, top | 909 ps | sign-off setup -5.7 ps in func at SS over 4 of 11,786 endpoints (curve store `stage1_onehot` into `stage2_base`), after the third ECO round; flat timing -59.2 ps over 10 endpoints, 8 of them `book_data` paths from the spine into slices | runs/26, 6e03ce0 |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off hold met at every corner in both modes (+1.0 ps at FF); flat timing -4.1 ps at FF at one endpoint from `quote_ready`, -6.2 ps over 2 in shift mode | runs/26 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
 | Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,591 routed | runs/26 |
@@ -50,15 +44,15 @@ measured figure, with the run and commit that made it.
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
 | Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.8 ps at SS and 38.6 ps at FF against 45 ps | runs/26 |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 154 of 506 on the top | runs/21, runs/25, checks/clock_layers.tcl |
-| Static IR drop, slice share | 0.75% | sign-off IR check passes (estimate: SRAM power from the plan) | runs/21 |
-| Static IR drop, top share | 1.75% | sign-off IR check passes: 0.48% VDD, 0.57% VSS from the bump feed points (slice power from its views, an estimate) | runs/22 |
-| SLVT share | 28% | 1.2% of the slice's 51,583 cells, 3.5% of the top's 30,387 | runs/21, runs/25 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: 39 pins over at SS, worst 120 ps (its ECO stopped); top after its ECO: 125 pins over at SS, worst 228.3 ps at `wire9435/A`; clock pins at TT: 3 over 60 ps (101.7 ps) | runs/21, runs/25 |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 155 of 506 on the top; neither level keeps the clock rule as built (specification, section 10) | runs/26, checks/clock_layers.tcl |
+| Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/26 |
+| Static IR drop, top share | 1.75% | sign-off IR check fails: 3.40% VDD, 3.55% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW (run 25: 0.48% and 0.57% with the slices' power from their views) | runs/26 |
+| SLVT share | 28% | 1.2% of the slice's 51,591 cells, 3.6% of the top's 30,615 | runs/26 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: none over (sign-off electrical passes); top after its third ECO round: 44 pins over at SS, worst 146.7 ps at `wire3539/A`, 24 at TT and 21 at FF; clock pins at TT: 3 of 5,339 over 60 ps (132.7 ps at `u_spine.gen_slot[5].u_final`) | runs/26 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice (run 21): SIGNOFF OPEN, 27 passed, open: electrical; top (run 25, whole run): routing and LVS fail on the ECO router's 20 markers (5 shorts, no opens); open: slack, electrical, clocks; 21 other checks pass; DRC had not ended when this was written | runs/21, runs/25 |
+| DRC, LVS, whole `signoff run` | pass | slice (run 26): SIGNOFF PASS, 28 checks passed; top (run 26, whole run): SIGNOFF FAIL, 25 passed, routing, DRC, LVS and levels among them; failed: ir (3.55% VSS, 3.40% VDD against 1.75%); open: slack, electrical, clocks | runs/26 |
 
 
 ## Using it
@@ -108,48 +102,54 @@ input under `tests/cases/`.
 
 ## Open items
 
-- Top timing (runs/24): the top was finished from its routed database
-  without its ECO, whose first round was stopped in its router. Setup
-  misses at SS run inside the curve store (stage1 one-hot into stage2,
-  whose clock gates hang on different branches of the top's tree) and
-  from the sequencer into the curve store's pending clock gates. Hold,
-  slew and clock slew wait for the ECO.
-- Quote paths' hold: with the views' earliest arcs, the slices' quote
-  outputs miss hold at the quote merge's local nodes by up to about 61 ps
-  at FF, while setup at SS on the same paths leaves about 63 ps. The
-  top's tree clocks those nodes about 116 ps after the slices' emit
-  registers; balancing them to the slices, or padding the earliest path
-  inside the slice, is the next step (runs/24, section 24.5).
+- Top timing (runs/26): sign-off setup misses by 5.7 ps at SS on 4
+  endpoints inside the curve store (stage1 one-hot into stage2, whose
+  clock gates hang on different branches of the top's tree); 44 pins are
+  over the slew limit at SS, and 3 clock pins of the spine's
+  `gen_slot[5].u_final` register over 60 ps at TT. Hold passes.
+- Flat timing against the views (runs/26): flat timing of both levels
+  misses setup by up to 59.2 ps at SS on `book_data` paths from the
+  spine's book registers into slices 0, 1 and 5 (the capture register in
+  slice 5 is clocked 132 ps before the launching spine register, and the
+  slice's input hold buffers take 240 ps), where sign-off through the
+  views reads those paths as met. The views check compares only paths
+  out of the slices; why the two part on paths into a slice is not found.
 - The flow's sessions hold both corners' derates, so the ECO's hold repair
   at FF reads the capture clock 1.113 late instead of 1.05, about 20 ps
   more pessimistic than sign-off (runs/24, section 24.1's session).
-- The ECO routes every signal net again: removing only the touched nets'
-  wires left the router on about 14,000 markers at the slice and stopped
-  it at the top on a pin without access (runs/23, runs/24). At the slice
-  a full re-route takes over two hours; the ECO now passes the route
-  stage's pass limit on (not yet run).
+- ECO rounds that keep wires (runs/26) route only the changed nets; the
+  top's first round still routes every signal net again, as run 25 built
+  it.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
   the route stage does not yet.
-- Slice: 39 slew pins (run 21). The slice's tree stage was built before a
-  later edit of `flow/common/scan_reorder.tcl`, so `make` runs it again
-  from the committed files.
-- The top's stages were built on the slice views without earliest arcs
-  up to routing and with the SDC before commit 8b346cc; both have changed
-  since, so `make` builds the top again from its floorplan.
-- Clock skew: the finished slice has the balanced tree of run 14 (own
-  check 48.9 ps at SS against 45 ps; sign-off's clock checks pass, run 21).
-  The top's own check reads 711.8 ps at SS over every register (run 24).
+- `make` would build both levels again from earlier stages: the slice's
+  tree stage was built before a later edit of
+  `flow/common/scan_reorder.tcl`, and its route stage before the clock
+  rule change of run 26; the top's stages were built on earlier slice
+  views and SDC. Run 26's stages were run by their stage commands.
+- Clock skew: the slice's own check reads 48.8 ps at SS against 45 ps
+  (sign-off's clock checks pass); the top's reads 711.0 ps at SS over
+  every register (run 26).
+- The clock rule: neither level keeps `CLOCK_1W2S` as built. Read back
+  with the rule, the routed slice's clock wires break its spacing at
+  thousands of places, its leaf nets among them, for a cause not found;
+  the top routes its clock nets without it (runs/18, runs/26,
+  specification section 10).
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
   stage writes and `make power-sources` copies; `make signoff` fails when
   the two differ.
-- The clock rule is routed as double spacing at single width; the plan's
+- The clock rule is double spacing at single width, since the plan's
   double width breaks the kit's rectangle-only rule (run 11, specification
   section 10).
-- Static IR drop: both levels pass sign-off's check (runs 21 and 22); the
-  top's figure takes the slices' power from their views, an estimate.
+- Static IR drop at the top (runs/26): with each slice counted at its own
+  run's 94.89 mW, the top's drop reads 3.40% on VDD and 3.55% on VSS
+  against 1.75%, worst at the slices' own nodes (19.7 to 24.8 mV), and
+  12.6 mV (1.80%) on VSS at the bottom row's end beside them; the grid
+  over and beside the slices needs more metal or feed points. The slice's
+  own drop passes (0.41%).
 - Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
   for 5 and 17, and 19 only changes quote order and timing, which the
   interface leaves free. They are listed with their analysis in the bench's
@@ -177,8 +177,4 @@ input under `tests/cases/`.
   exclude that.
 - Cell counts stand above the plan: slice 38,397 synthesized against 26,000
   (two 41 x 35 multipliers per slice), top 18,205 against 15,000.
-- Flat timing reads one stitched SPEF of both levels: on run 24's top,
-  setup -65.8 ps and hold -71.5 ps over 1,168 endpoints at FF (paths out
-  of the slices -59.1 ps). The scan shift simulation passes on run 24's
-  top (82 chains).
-- `make check` took about 19 minutes on a clean clone with an empty HOME at 2791b5a, beside one router, with 17 steps passed.
+- `make check` took about 13 minutes on a clean clone with an empty HOME at ae6a236, beside the top's sign-off, with 17 steps passed.
