@@ -278,9 +278,21 @@ On run 26's finished slice and top (the top with run 26's slice):
 
   The capture register in slice 5 is clocked 132 ps before the launching
   spine register, and the slice's own hold buffers on its input take 240
-  ps. Sign-off through the views does not see this miss (section 26.8);
-  why the views and flat timing part by about 40 ps on paths into a slice
-  was not found. The views check compares only paths out of the slices.
+  ps. Sign-off through the views does not see this miss (section 26.8).
+  The views check compares only paths out of the slices.
+
+  A session through the slow view (``tests/views/view_timing.tcl``'s set-up,
+  not committed) times the same path to the pin at -0.4 ps: the view's
+  setup constraint at ``bk_data[62]`` (falling) is -14.2 ps, a scalar,
+  where flat timing's figures give the equivalent of +44.5 ps (276 ps from
+  the pin to the register, 269.6 ps of the slice's own clock latency on
+  the capture side, 38.4 ps of library setup). A trial copy of the view
+  script that kept the SDC's BUFx2 driving cell on the data inputs (and
+  none on ``clk``) moved that constraint only to -6.0 ps. Most of the rest
+  fits the capture clock inside the slice being taken late in the view
+  (269.6 ps early at 0.95 against about 313 ps late at 1.113 on cells and
+  1.05 on nets), so that the model's setup arcs lose on-chip variation;
+  this is not yet shown.
 
 26.8 Sign-off of the top
 ========================
