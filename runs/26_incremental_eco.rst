@@ -287,12 +287,18 @@ On run 26's finished slice and top (the top with run 26's slice):
   where flat timing's figures give the equivalent of +44.5 ps (276 ps from
   the pin to the register, 269.6 ps of the slice's own clock latency on
   the capture side, 38.4 ps of library setup). A trial copy of the view
-  script that kept the SDC's BUFx2 driving cell on the data inputs (and
-  none on ``clk``) moved that constraint only to -6.0 ps. Most of the rest
-  fits the capture clock inside the slice being taken late in the view
-  (269.6 ps early at 0.95 against about 313 ps late at 1.113 on cells and
-  1.05 on nets), so that the model's setup arcs lose on-chip variation;
-  this is not yet shown.
+  script (under ``/var/cache``, not committed) that kept the SDC's BUFx2
+  driving cell on the data inputs, and none on ``clk``, moved that
+  constraint only to -6.0 ps. Two more trials found the rest: with a late
+  clock derate of 0.95, and then with a late data derate of 2.0, set in
+  the slow session before ``write_timing_model``, not one value of the
+  view changed, constraints and output arcs alike. The timing model is
+  made from underated delays. At the top, sign-off derates the view's
+  output arcs as cell delays, which matches flat timing (the views check's
+  hold out of the slices), but not its setup and hold constraints: flat
+  timing takes the data path inside the slice late (1.113 on cells, 1.05
+  on nets) and its capture clock early (0.95), about 0.113 x 276 + 0.05 x
+  270, or 45 ps, more than the view, and the input slew gives 8 ps more.
 
 26.8 Sign-off of the top
 ========================
@@ -410,7 +416,10 @@ ones cut::
   driving a long net) and the clock pins of ``u_spine.gen_slot[5].u_final``
   (137.1 ps at SS, 132.7 ps at TT against 60 ps).
 - Flat timing against the views: setup -59.2 ps on ``book_data`` paths
-  into the slices, not seen through the views (section 26.7).
+  into the slices, not seen through the views, whose setup and hold
+  constraints are made from underated delays (section 26.7). The views
+  need constraints measured with the derates, and the top a fix for those
+  paths.
 - Own checks: clock skew of the top (711.0 ps at SS) and of the slice
   (48.8 ps against 45 ps); clock wires below M5 at both levels; the clock
   rule is not kept at either level.

@@ -114,10 +114,12 @@ input under `tests/cases/`.
   slice's input hold buffers take 240 ps), where sign-off through the
   views reads those paths as met. The view's setup constraint at
   `bk_data[62]` is -14.2 ps, a scalar, against the equivalent of +44.5 ps
-  in flat timing; a driving cell on the data inputs when the views are
-  written moves it by 8.2 ps only, and the rest fits the slice's capture
-  clock being taken late in the view (not yet shown). The views check
-  compares only paths out of the slices.
+  in flat timing. `write_timing_model` makes the views from underated
+  delays (no derate set in its session changed a value); sign-off derates
+  the views' output arcs as cell delays, but not their setup and hold
+  constraints, which so lack about 45 ps of on-chip variation at SS, and
+  8 ps more for the input slew. The views check compares only paths out
+  of the slices.
 - The flow's sessions hold both corners' derates, so the ECO's hold repair
   at FF reads the capture clock 1.113 late instead of 1.05, about 20 ps
   more pessimistic than sign-off (runs/24, section 24.1's session).
