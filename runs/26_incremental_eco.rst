@@ -299,6 +299,15 @@ On run 26's finished slice and top (the top with run 26's slice):
   timing takes the data path inside the slice late (1.113 on cells, 1.05
   on nets) and its capture clock early (0.95), about 0.113 x 276 + 0.05 x
   270, or 45 ps, more than the view, and the input slew gives 8 ps more.
+  Measured with the derates in a session on the slice's final database
+  (the SDC's BUFx2 driving cell on the data inputs, none on ``clk``, no
+  clock uncertainty, an input delay of 0 at ``bk_data[62]``), the setup
+  constraint at ``bk_data[62]`` is 13.1 ps rising and 34.6 ps falling,
+  against -25.2 and -6.0 ps in the trial view with the same driving
+  cells; the hold constraint is 113.3 and 112.5 ps, against 70.1 and 68.3
+  ps. So the views are about 40 ps optimistic for setup and 44 ps for
+  hold into the slice at SS. The views need their input constraints
+  measured this way.
 
 26.8 Sign-off of the top
 ========================
