@@ -321,10 +321,14 @@ checks-top-bad:
 	tests/cases/flat_timing_bad.sh build/cpe_slice $(FLAT_STAGE) $(CHECK_LOGS)/bad/slice; \
 	$(call bad_check,flat_timing,FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=$(FLAT_STAGE) FLAT_SLICE_DIR=$(CHECK_LOGS)/bad/slice FLAT_REPORT_DIR=$(CHECK_LOGS)/bad $(FLAT_SESSION) checks/flat_timing.tcl,annotation) \
 	tests/cases/views_bad.sh $(CHECK_LOGS)/bad/views > $(CHECK_LOGS)/bad/views_fault.log 2>&1; \
-	REPORT_DIR=$(CHECK_LOGS)/bad/views tests/views/run.sh $(CHECK_LOGS)/bad/views/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib \
-		> $(CHECK_LOGS)/bad/views.log 2>&1 && { echo "checks-top-bad: views passed its faulted input"; status=1; }; \
-	grep -q "^FAIL hold at FF, out of the slices" $(CHECK_LOGS)/bad/views.log || { echo "checks-top-bad: views missed the hold at FF"; status=1; }; \
-	grep -E '^FAIL' $(CHECK_LOGS)/bad/views.log; \
+	REPORT_DIR=$(CHECK_LOGS)/bad/views/fast tests/views/run.sh $(CHECK_LOGS)/bad/views/fast/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib \
+		> $(CHECK_LOGS)/bad/views_fast.log 2>&1 && { echo "checks-top-bad: views passed its faulted fast view"; status=1; }; \
+	grep -q "^FAIL hold at FF, out of the slices" $(CHECK_LOGS)/bad/views_fast.log || { echo "checks-top-bad: views missed the hold at FF"; status=1; }; \
+	grep -E '^FAIL' $(CHECK_LOGS)/bad/views_fast.log; \
+	REPORT_DIR=$(CHECK_LOGS)/bad/views/slow tests/views/run.sh build/cpe_slice/cpe_slice.fast.lib $(CHECK_LOGS)/bad/views/slow/cpe_slice.slow.lib \
+		> $(CHECK_LOGS)/bad/views_slow.log 2>&1 && { echo "checks-top-bad: views passed its faulted slow view"; status=1; }; \
+	grep -q "^FAIL setup at SS, into the slices" $(CHECK_LOGS)/bad/views_slow.log || { echo "checks-top-bad: views missed the setup into the slices"; status=1; }; \
+	grep -E '^FAIL' $(CHECK_LOGS)/bad/views_slow.log; \
 	[ $$status -eq 0 ] && echo "checks-top-bad: every faulted input was rejected"; \
 	exit $$status
 

@@ -206,6 +206,16 @@ if {[llength $slices]} {
 }
 set slice_worst [expr {[llength $slice_ends] ? [format %.1f [get_property [lindex $slice_ends 0] slack]] : "none"}]
 
+# and paths that end inside a slice, which the views' setup and hold
+# values model
+set entry_ends {}
+if {[llength $slices]} {
+    set entry_ends [find_timing_paths -path_delay $side \
+        -through [get_pins -of_objects $slices -filter "direction == input"] \
+        -group_path_count 1 -endpoint_path_count 1]
+}
+set entry_worst [expr {[llength $entry_ends] ? [format %.1f [get_property [lindex $entry_ends 0] slack]] : "none"}]
+
 set channel [open $report w]
 puts $channel [format "%-14s %s" mode $mode]
 puts $channel [format "%-14s %s" corner $corner]
@@ -214,6 +224,7 @@ puts $channel [format "%-14s %.1f ps" wns $worst]
 puts $channel [format "%-14s %.1f ps" tns $total]
 puts $channel [format "%-14s %d" failing $endpoints]
 puts $channel [format "%-14s %s ps" slice_wns $slice_worst]
+puts $channel [format "%-14s %s ps" entry_wns $entry_worst]
 close $channel
 report_checks -path_delay $side -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
 

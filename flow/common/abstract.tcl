@@ -85,6 +85,99 @@ if {[info exists ::env(FLOW_ABSTRACT_CORNER)]} {
         $view_file
 
     # ------------------------------------------------------------------------
+    # Derated input constraints
+    # ------------------------------------------------------------------------
+
+    # write_timing_model takes underated delays, and the top derates only a
+    # view's delay arcs, never its setup and hold values. Each input's
+    # constraints are therefore measured again with the SDC's derates, from
+    # an input delay of 0 and without uncertainty, at several input slews,
+    # and written as tables over the input's transition.
+    set constraint_slews {5 20 40 70 110}
+    set period [get_property [get_clocks clk] period]
+    set data_inputs [all_inputs -no_clocks]
+    set_input_delay_unused 0 -clock clk $data_inputs
+    set_clock_uncertainty 0 [all_clocks]
+
+    set constraints [dict create]
+    foreach slew $constraint_slews {
+        set_input_transition $slew $data_inputs
+        foreach port $data_inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach {check side} {setup max hold min} {
+                    set ends [find_timing_paths -path_delay $side -${edge}_from $port \
+                                  -group_path_count 1 -endpoint_path_count 1]
+                    if {[llength $ends] == 0} {
+                        continue
+                    }
+                    set slack [get_property [lindex $ends 0] slack]
+                    set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+                    dict lappend constraints $name/$check/$edge $value
+                }
+            }
+        }
+    }
+    set_input_transition 0 $data_inputs
+
+    set channel [open $view_file]
+    set lines [split [read $channel] \n]
+    close $channel
+
+    set report [open $report_dir/8_abstract_$corner.constraints.rpt w]
+    puts $report [format "%-16s %-6s %-5s %9s %s" pin check edge view "derated at $constraint_slews ps"]
+    set output {}
+    set checks {setup_rising setup hold_rising hold}
+    set check ""
+    foreach line $lines {
+        regexp {^    pin\("(.+)"\)} $line - pin
+        if {[regexp {^        timing_type : (\w+);} $line - type]} {
+            set check [expr {[dict exists $checks $type] ? [dict get $checks $type] : ""}]
+        }
+        if {$check ne "" && [regexp {^        (rise|fall)_constraint\(scalar\) \{$} $line - edge]} {
+            if {![dict exists $constraints $pin/$check/$edge]} {
+                error "abstract: no $check path from $pin ($edge) with the derates"
+            }
+            set measured [dict get $constraints $pin/$check/$edge]
+            if {[llength $measured] != [llength $constraint_slews]} {
+                error "abstract: $check of $pin ($edge) found at only some slews"
+            }
+            lappend output "        ${edge}_constraint(constraint_slew) \{"
+            lappend output "          index_1(\"[join $constraint_slews {, }]\");"
+            set formatted {}
+            foreach value $measured {
+                lappend formatted [format %.5f $value]
+            }
+            lappend output "          values(\"[join $formatted {, }]\");"
+            set skip_values 1
+            continue
+        }
+        if {[info exists skip_values] && [regexp {^          values\("(.*)"\);$} $line - old]} {
+            unset skip_values
+            puts $report [format "%-16s %-6s %-5s %9.1f %s" $pin $check $edge $old \
+                [lmap value $measured {format %.1f $value}]]
+            continue
+        }
+        lappend output $line
+        if {[string match {  lu_table_template(template_1) \{} $line]} {
+            set template_at [llength $output]
+        }
+    }
+    close $report
+    if {![info exists template_at]} {
+        error "abstract: $view_file has no template_1"
+    }
+    set output [linsert $output [expr {$template_at - 1}] \
+        "  lu_table_template(constraint_slew) \{" \
+        "    variable_1 : constrained_pin_transition;" \
+        "    index_1(\"[join $constraint_slews {, }]\");" \
+        "  \}"]
+    set channel [open $view_file w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+    unset_input_delay -clock clk $data_inputs
+
+    # ------------------------------------------------------------------------
     # Earliest arrivals
     # ------------------------------------------------------------------------
 

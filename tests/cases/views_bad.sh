@@ -1,19 +1,29 @@
 #!/bin/sh
 # ============================================================================
-# views_bad.sh : slice fast view without its earliest arcs
+# views_bad.sh : slice views as write_timing_model alone wrote them
 # ============================================================================
 
 # tests/cases/views_bad.sh OUT_DIR
 #
-# Writes OUT_DIR/cpe_slice.fast.lib, the build's fast view with the timing
-# groups that sdf_cond marks taken out, as write_timing_model alone wrote
-# it. tests/views/run.sh must fail its hold check on it.
+# Writes two faulted copies of the build's views. OUT_DIR/fast/ holds the
+# fast view without the timing groups that sdf_cond marks (the earliest
+# arcs), and OUT_DIR/slow/ the slow view with each input's setup and hold
+# tables put back to the underated value of write_timing_model, which the
+# abstract stage's report lists. tests/views/run.sh must fail its hold
+# check out of the slices on the first and its setup check into the
+# slices on the second.
 
 set -u
 out_dir=$1
-view=build/cpe_slice/cpe_slice.fast.lib
-test -s "$view" || { echo "views_bad: $view is missing"; exit 1; }
-mkdir -p "$out_dir"
+fast_view=build/cpe_slice/cpe_slice.fast.lib
+slow_view=build/cpe_slice/cpe_slice.slow.lib
+slow_report=build/cpe_slice/reports/8_abstract_slow.constraints.rpt
+for file in "$fast_view" "$slow_view" "$slow_report"; do
+    test -s "$file" || { echo "views_bad: $file is missing"; exit 1; }
+done
+mkdir -p "$out_dir/fast" "$out_dir/slow"
+
+# earliest arcs out
 awk '
     /^      timing\(\) \{$/ { group = $0 "\n"; inside = 1; marked = 0; next }
     inside {
@@ -23,6 +33,30 @@ awk '
         next
     }
     { print }
-' "$view" > "$out_dir/cpe_slice.fast.lib"
-cmp -s "$view" "$out_dir/cpe_slice.fast.lib" && { echo "views_bad: $view has no earliest arcs"; exit 1; }
-echo "views_bad: $out_dir/cpe_slice.fast.lib written"
+' "$fast_view" > "$out_dir/fast/cpe_slice.fast.lib"
+cmp -s "$fast_view" "$out_dir/fast/cpe_slice.fast.lib" && { echo "views_bad: $fast_view has no earliest arcs"; exit 1; }
+
+# underated setup and hold values
+awk '
+    FNR == NR { if (FNR > 1) underated[$1 " " $2 " " $3] = $4; next }
+    match($0, /^    pin\("[^"]+"\)/) { pin = substr($0, 10, RLENGTH - 11) }
+    /^        timing_type : setup_rising;/ { check = "setup" }
+    /^        timing_type : hold_rising;/  { check = "hold" }
+    /^        timing_type : / && !/_rising;/ { check = "" }
+    check != "" && /^        (rise|fall)_constraint\(constraint_slew\) \{$/ {
+        edge = substr($0, 9, 4)
+        key = pin " " check " " edge
+        if (!(key in underated)) { print "views_bad: no underated value for " key > "/dev/stderr"; exit 1 }
+        print "        " edge "_constraint(scalar) {"
+        print "          values(\"" underated[key] "\");"
+        print "        }"
+        replaced++
+        skip = 3
+        next
+    }
+    skip > 0 { skip--; next }
+    { print }
+    END { if (replaced == 0) { print "views_bad: no derated table in the slow view" > "/dev/stderr"; exit 1 } }
+' "$slow_report" "$slow_view" > "$out_dir/slow/cpe_slice.slow.lib" || exit 1
+
+echo "views_bad: $out_dir/fast/cpe_slice.fast.lib and $out_dir/slow/cpe_slice.slow.lib written"

@@ -7,16 +7,19 @@
 #
 # The top's worst hold at FF on paths that leave a slice must come within
 # 5 ps of flat timing's on the same paths (checks/flat_timing.tcl,
-# FLAT_MODE=func FLAT_CORNER=fast, its slice_wns line),
-# and setup at SS must match REFERENCE_VIEW, a view without earliest
-# arcs, within 1 ps on the quote merge's skid registers, on every path
-# out of a slice and on the whole top.
+# FLAT_MODE=func FLAT_CORNER=fast, its slice_wns line), and so must the
+# worst setup at SS and hold at FF on paths that end in a slice (the
+# entry_wns lines of the slow and fast flat reports). Setup at SS must
+# match REFERENCE_VIEW, a view without earliest arcs, within 1 ps on the
+# quote merge's skid registers, on every path out of a slice and on the
+# whole top.
 
 set -u
 fast_view=$1
 slow_view=$2
 reference_view=${REFERENCE_VIEW:-}
 flat_log=${FLAT_LOG:-build/cpe_top/reports/flat_func_fast.rpt}
+flat_slow_log=${FLAT_SLOW_LOG:-build/cpe_top/reports/flat_func_slow.rpt}
 report_dir=${REPORT_DIR:-build/cpe_top/reports/views}
 mkdir -p "$report_dir"
 
@@ -38,7 +41,7 @@ if [ -z "$reference_view" ]; then
     cmp -s "$reference_view" "$slow_view" && { echo "views: $slow_view has no earliest arcs"; exit 1; }
 fi
 
-for file in "$fast_view" "$slow_view" "$reference_view" "$flat_log"; do
+for file in "$fast_view" "$slow_view" "$reference_view" "$flat_log" "$flat_slow_log"; do
     test -s "$file" || { echo "views: $file is missing"; exit 1; }
 done
 
@@ -68,15 +71,23 @@ reference=$(session setup_slow_reference slow "$reference_view") || { echo "$ref
 # Checks
 # ----------------------------------------------------------------------------
 
-flat_worst=$(awk '$1 == "slice_wns" { print $2 }' "$flat_log")
-case $flat_worst in
-    -[0-9]*.[0-9]*|[0-9]*.[0-9]*) ;;
-    *) echo "views: no slice_wns figure in $flat_log"; exit 1 ;;
-esac
+flat_figure() {
+    value=$(awk -v key="$2" '$1 == key { print $2 }' "$1")
+    case $value in
+        -[0-9]*.[0-9]*|[0-9]*.[0-9]*) echo "$value" ;;
+        *) echo "views: no $2 figure in $1" >&2; return 1 ;;
+    esac
+}
+
+flat_worst=$(flat_figure "$flat_log" slice_wns) || exit 1
+flat_entry_hold=$(flat_figure "$flat_log" entry_wns) || exit 1
+flat_entry_setup=$(flat_figure "$flat_slow_log" entry_wns) || exit 1
 
 hold_worst=$(figure "$hold" slice_worst)
 hold_failing=$(figure "$hold" slice_failing)
 hold_skid=$(figure "$hold" skid_worst)
+hold_entry=$(figure "$hold" entry_worst)
+setup_entry=$(figure "$setup" entry_worst)
 setup_worst=$(figure "$setup" skid_worst)
 setup_slice=$(figure "$setup" slice_worst)
 setup_design=$(figure "$setup" design_worst)
@@ -98,6 +109,8 @@ check() {
 }
 
 check "hold at FF, out of the slices"  "$hold_worst"   "$flat_worst"       5
+check "hold at FF, into the slices"    "$hold_entry"   "$flat_entry_hold"  5
+check "setup at SS, into the slices"   "$setup_entry"  "$flat_entry_setup" 5
 check "setup at SS, skid registers"    "$setup_worst"  "$reference_worst"  1
 check "setup at SS, out of the slices"  "$setup_slice"  "$reference_slice"  1
 check "setup at SS, whole top"         "$setup_design" "$reference_design" 1

@@ -62,11 +62,18 @@ set slice_outputs [get_pins -of_objects $slices -filter "direction == output"]
 set slice_figures [summary slice [find_timing_paths -path_delay $side -through $slice_outputs \
     -group_path_count 100000 -endpoint_path_count 1]]
 
-puts [format "RESULT corner %s check %s %s %s design_worst %.2f design_failing %d" \
-    $corner $side $skid_figures $slice_figures \
+# every path that ends in a slice
+set slice_inputs [get_pins -of_objects $slices -filter "direction == input"]
+set entry_figures [summary entry [find_timing_paths -path_delay $side -to $slice_inputs \
+    -group_path_count 100000 -endpoint_path_count 1]]
+
+puts [format "RESULT corner %s check %s %s %s %s design_worst %.2f design_failing %d" \
+    $corner $side $skid_figures $slice_figures $entry_figures \
     [sta::time_sta_ui [sta::worst_slack_cmd $side]] [sta::endpoint_violation_count $side]]
 
 report_checks -path_delay $side -to $skid -format full_clock_expanded \
     -fields {slew cap input_pin} -digits 1
 report_checks -path_delay $side -through $slice_outputs -format full_clock_expanded \
+    -fields {slew cap input_pin} -digits 1
+report_checks -path_delay $side -to $slice_inputs -format full_clock_expanded \
     -fields {slew cap input_pin} -digits 1
