@@ -44,8 +44,17 @@ are those of the output's earliest arrival, marked by ``sdf_cond :
 "1'b1"`` alone, so that a timer that reads the model takes the earliest
 arrival for hold and the latest for setup; a timer that merges the two
 arcs into one reads the latest for both, which hides hold misses at the
-receiving registers (about 121 ps on ``qt_data`` at FF, run 24). The
-macros inside the block are the kit's
+receiving registers (about 121 ps on ``qt_data`` at FF, run 24).
+
+The setup and hold values of each input are measured again after the model
+is written, with the SDC's derates and without uncertainty, from an input
+delay of 0 at input transitions of 5, 20, 40, 70 and 110 ps, and stand in the
+model as tables over the input's transition. The timing model writer takes
+underated delays, and a timer that reads the model derates only its delay
+arcs, so the writer's own values left out the on-chip variation of the
+paths inside the slice (``bk_data[62]`` falling setup: -14.2 ps as written,
+27.2 ps at 5 ps of transition with the derates). The macros inside the
+block are the kit's
 ``fakeram_256x64`` and ``fakeregfile_64x64``. Their views are typical only,
 so every timing figure of the block is an estimate in that respect.
 

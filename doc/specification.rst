@@ -863,6 +863,14 @@ bump sites 50 um apart in both directions on each rail, with the two rails
 offset by half a pitch. Each bump feeds the M9 straps of its rail at source
 points under its 16 um pad.
 
+The M8 and M9 straps are 1.9 um wide, with one strap of each rail every
+6.0 um. The deck allows 2.0 um at most on either layer, and straps that wide
+need 1.0 um of spacing, so the two layers carry close to the most metal that
+they can. Most of the top's drop is lateral, in M8 and M9 between the bumps
+and the slices, because each slice draws 94.89 mW at its own sign-off (run
+26). With straps of 1.6 um every 12.5 um, the slices' nodes dropped 3.40% on
+VDD and 3.55% on VSS (run 26).
+
 The drops of the two levels add, so the static IR-drop limit of 2.5% per rail
 is shared out between them as given in Table 19.
 

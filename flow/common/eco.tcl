@@ -38,6 +38,10 @@ set eco_split_clock_nets 0
 set eco_shift_hold 0
 set eco_flavour_rounds {}
 set eco_keep_wires_rounds {}
+set eco_grid_rounds {}
+set eco_edit_rounds {}
+set eco_clock_copies {}
+set eco_midpoint_buffer {}
 set eco_clock_rule_off 0
 set detail_route_passes {}
 source flow/$level/route.tcl
@@ -102,6 +106,18 @@ if {$eco_clock_rule_off} {
 }
 
 # ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# A grid round changes only supply wiring, by the level's eco_grid.tcl,
+# and repairs nothing. The next round extracts and repairs with the new
+# grid in place.
+set grid_round [expr {$round in $eco_grid_rounds}]
+if {$grid_round} {
+    source flow/$level/eco_grid.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -136,7 +152,35 @@ foreach inst [$block getInsts] {
 # changed cell touches: the first flavour round of run 25 left 633 nets
 # without a wire that way.
 set flavour_round [expr {$::env(FLOW_ECO_REPAIR) && $round in $eco_flavour_rounds}]
-if {!$flavour_round} {
+set edit_round    [expr {$::env(FLOW_ECO_REPAIR) && $round in $eco_edit_rounds}]
+set repair_round  [expr {$::env(FLOW_ECO_REPAIR) && !$grid_round && !$edit_round}]
+
+# Only new and changed cells move, so that the rest of the layout stays
+# as the route stage placed and timed it. One site each side, as at the
+# route stage, so that new cells leave their neighbours' pins reachable.
+# Without it, and with only the touched nets' wires removed, the top's
+# router stopped on the scan enable of
+# u_curve_store.gen_knot[6].working_value[23]_reg, a pin without an
+# access point (DRT-1231, run 24).
+proc legalize_changed {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_before $name]
+            && [dict get $::cells_before $name] eq [cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left $::place_padding -right $::place_padding
+    detailed_placement
+    set_placement_padding -global -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+if {!$flavour_round && !$grid_round} {
     global_route -start_incremental
 }
 set swapped {}
@@ -157,7 +201,7 @@ if {$flavour_round} {
         }
     }
     set swapped [concat $for_setup $for_hold $for_slew]
-} elseif {$::env(FLOW_ECO_REPAIR)} {
+} elseif {$repair_round} {
     # Delay cells serve hold repair only. Taken as repeaters, HB1xp67
     # chains left the top's worst slew at 345 ps (run 22).
     set_dont_use {HB*xp67_ASAP7*}
@@ -202,29 +246,30 @@ if {$flavour_round} {
         }
     }
 
-    # Only new and changed cells move, so that the rest of the layout
-    # stays as the route stage placed and timed it.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-            && [dict get $cells_before $name] eq [cell_state $inst]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    legalize_changed
+} elseif {$edit_round} {
+    # Edits in place of the repair, which the next round times on
+    # extracted parasitics: leaf buffer copies for chosen registers, and
+    # buffers halfway along data nets over their slew limit
+    foreach {patterns levels} $eco_clock_copies {
+        set pins [expr {$patterns eq "slew" ? [eco_repair::clock_pins_over 60]
+                        : [eco_repair::matching_clock_pins $patterns]}]
+        set copies [eco_repair::clock_copies $pins $levels]
+        puts "eco: [expr {[llength $copies] / 3}] leaf copies for [llength $pins] clock pins ($patterns), $levels levels up"
+        foreach {leaf source count} $copies {
+            puts "eco:   $count sinks of $leaf to a copy fed from $source"
         }
     }
-    # One site each side, as at the route stage, so that new cells leave
-    # their neighbours' pins reachable. Without it, and with only the
-    # touched nets' wires removed, the top's router stopped on the scan
-    # enable of u_curve_store.gen_knot[6].working_value[23]_reg, a pin
-    # without an access point (DRT-1231, run 24).
-    set_placement_padding -global -left $place_padding -right $place_padding
-    detailed_placement
-    set_placement_padding -global -left 0 -right 0
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {$eco_midpoint_buffer ne ""} {
+        set midpoints [eco_repair::midpoint_buffers $eco_midpoint_buffer 60]
+        puts "eco: [expr {[llength $midpoints] / 2}] data nets buffered halfway"
+        foreach {name count} $midpoints {
+            puts "eco:   $name, $count sinks"
+        }
     }
-    check_placement -verbose
+    legalize_changed
+} elseif {$grid_round} {
+    puts "eco: grid round, no repair"
 } else {
     puts "eco: repair left out (ECO_REPAIR=0)"
 }
@@ -276,7 +321,7 @@ puts "eco: $changed cells and nets changed by the repair, $reshaped of them beyo
 
 set eco_markers 0
 set rerouted    0
-if {!$flavour_round} {
+if {!$flavour_round && !$grid_round} {
     global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
 }
 

@@ -254,4 +254,227 @@ namespace eval eco_repair {
         }
         return $split
     }
+
+    # Clock pins of the registers whose names match, brackets read as any
+    # character
+    proc matching_clock_pins {patterns} {
+        set pins {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+                continue
+            }
+            set name [string map {\\ {}} [$inst getName]]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    lappend pins $clock_pin
+                    break
+                }
+            }
+        }
+        return $pins
+    }
+
+    # Register clock pins over the clock slew limit at the slow corner
+    proc clock_pins_over {clock_limit_ps} {
+        set pins {}
+        foreach {pin_name limit} [slew_violators] {
+            if {$limit > $clock_limit_ps} {
+                continue
+            }
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || ![get_property $pin is_register_clock]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend pins $iterm
+            }
+        }
+        return $pins
+    }
+
+    # Leaf buffer copies
+    # The clock pins are grouped by the leaf net that clocks them. Each
+    # group gets a copy of its leaf buffer at its centre, fed from the net
+    # that many levels up the tree, and moves to it: 0 levels brings the
+    # leaf's driver to far registers, more levels clock them earlier. The
+    # rest of the leaf keeps its clock. Copies that meet on one net up the
+    # tree hang on a copy of that net's driver instead, so that the net
+    # keeps its load: run 27's first trial put 17 copies on one net of the
+    # first level, which moved every register below it 30 ps later.
+    proc clock_copies {clock_pins levels} {
+        set block  [ord::get_db_block]
+        set groups [dict create]
+        foreach clock_pin $clock_pins {
+            dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+        }
+        set copies {}
+        set feeds  [dict create]
+        set count 0
+        dict for {leaf_name sinks} $groups {
+            set leaf [[$block findNet $leaf_name] getFirstOutput]
+            if {$leaf eq "NULL"} {
+                error "eco: clock net $leaf_name has no driver"
+            }
+            set leaf_buffer [$leaf getInst]
+            if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+                puts "eco: $leaf_name is driven by [[$leaf_buffer getMaster] getName], not a buffer, and keeps its sinks"
+                continue
+            }
+            set source_net [[$leaf_buffer findITerm A] getNet]
+            for {set level 0} {$level < $levels} {incr level} {
+                set driver [$source_net getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    error "eco: clock net [$source_net getName] has no buffer $level levels above $leaf_name"
+                }
+                set source_net [[[$driver getInst] findITerm A] getNet]
+            }
+
+            incr count
+            while {[$block findInst clock_copy_$count] ne "NULL" || [$block findNet clock_copy_net_$count] ne "NULL"} {
+                incr count
+            }
+            set copy     [odb::dbInst_create $block [$leaf_buffer getMaster] clock_copy_$count]
+            set copy_net [odb::dbNet_create $block clock_copy_net_$count]
+            $copy_net setSigType CLOCK
+            set xs {}
+            set ys {}
+            foreach sink $sinks {
+                lassign [$sink getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $copy setPlacementStatus PLACED
+            dict lappend feeds [$source_net getName] $copy
+            [$copy findITerm Y] connect $copy_net
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $copy_net
+            }
+            lappend copies $leaf_name [$source_net getName] [llength $sinks]
+        }
+
+        # branches for copies that meet, one for each 150 um along x
+        set span [expr {150 * [$block getDbUnitsPerMicron]}]
+        set clusters {}
+        dict for {source_name fed} $feeds {
+            set start {}
+            set cluster {}
+            set ordered [lsort -integer -index 0 [lmap copy $fed {list [lindex [$copy getLocation] 0] $copy}]]
+            foreach item $ordered {
+                lassign $item x copy
+                if {$start ne "" && $x - $start > $span} {
+                    lappend clusters $source_name $cluster
+                    set cluster {}
+                    set start {}
+                }
+                if {$start eq ""} {
+                    set start $x
+                }
+                lappend cluster $copy
+            }
+            lappend clusters $source_name $cluster
+        }
+        set branch_count 0
+        foreach {source_name fed} $clusters {
+            set source_net [$block findNet $source_name]
+            if {$levels == 0 || [llength $fed] == 1} {
+                foreach copy $fed {
+                    [$copy findITerm A] connect $source_net
+                }
+                continue
+            }
+            set driver [[$source_net getFirstOutput] getInst]
+            incr branch_count
+            while {[$block findInst clock_branch_$branch_count] ne "NULL" || [$block findNet clock_branch_net_$branch_count] ne "NULL"} {
+                incr branch_count
+            }
+            set branch     [odb::dbInst_create $block [$driver getMaster] clock_branch_$branch_count]
+            set branch_net [odb::dbNet_create $block clock_branch_net_$branch_count]
+            $branch_net setSigType CLOCK
+            set xs {}
+            set ys {}
+            foreach copy $fed {
+                lassign [$copy getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            $branch setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+            $branch setPlacementStatus PLACED
+            [$branch findITerm A] connect [[$driver findITerm A] getNet]
+            [$branch findITerm Y] connect $branch_net
+            foreach copy $fed {
+                [$copy findITerm A] connect $branch_net
+            }
+            puts "eco: [llength $fed] copies fed from $source_name hang on clock_branch_$branch_count, a copy of [$driver getName]"
+        }
+        return $copies
+    }
+
+    # Buffers halfway along long data nets
+    # repair_design buffers a net by its Steiner estimate, so a net that
+    # the router took round on thin layers keeps its slew: run 26's
+    # slice_bk_data[149] spans 57 um between its pins but carries 3.6 kohm
+    # and 24 fF as routed (146.7 ps at SS). Each data pin over its limit
+    # at the slow corner gets a buffer halfway from its driver, and the
+    # net's wire is routed again.
+    proc midpoint_buffers {master_name clock_limit_ps} {
+        set block  [ord::get_db_block]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco: no cell $master_name"
+        }
+        set sinks_of [dict create]
+        foreach {pin_name limit} [slew_violators] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || $limit <= $clock_limit_ps} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            dict lappend sinks_of [$net getName] $iterm
+        }
+        set inserted {}
+        set count 0
+        dict for {net_name sinks} $sinks_of {
+            set net [$block findNet $net_name]
+            lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+            set xs {}
+            set ys {}
+            foreach sink $sinks {
+                lassign [$sink getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set sink_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set sink_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+
+            incr count
+            while {[$block findInst slew_midpoint_$count] ne "NULL" || [$block findNet slew_midpoint_net_$count] ne "NULL"} {
+                incr count
+            }
+            set buffer [odb::dbInst_create $block $master slew_midpoint_$count]
+            set buffer_net [odb::dbNet_create $block slew_midpoint_net_$count]
+            $buffer setLocation [expr {round(($driver_x + $sink_x) / 2)}] [expr {round(($driver_y + $sink_y) / 2)}]
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $buffer_net
+            }
+            lappend inserted $net_name [llength $sinks]
+        }
+        return $inserted
+    }
 }

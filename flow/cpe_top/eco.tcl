@@ -49,4 +49,24 @@ set eco_flavour_rounds {2}
 # FF on scan hops. It keeps the wires of every unchanged net, and its
 # router also takes up the 20 markers that the first round left in the
 # clock corner.
-set eco_keep_wires_rounds {3}
+set eco_keep_wires_rounds {3 5 6}
+
+# The fourth round rebuilds M8 and M9 (flow/cpe_top/eco_grid.tcl): with
+# the signed-off slices' own power, run 26's top dropped 3.55% against
+# 1.75%.
+set eco_grid_rounds {4}
+
+# The fifth round edits without repair, and the sixth repairs on its
+# extracted parasitics. The slice views' setup values now carry the
+# derates, and the spine's book registers, clocked at about 725 ps at SS
+# against 593 ps at the slices' registers, miss setup into slices 0, 1
+# and 5 by up to 61.1 ps (run 27). Setup into those registers leaves
+# 646 ps and hold from them into the slices at least 122 ps at FF, so
+# each of their leaves gets a copy fed three levels up the register tree,
+# about 105 ps earlier at SS. Leaves whose far registers miss the clock
+# slew limit get a copy beside them (run 26: 137.1 ps at the three
+# registers of u_spine.gen_slot[5].u_final 110 um from their leaf buffer),
+# and data nets over their limit a buffer halfway.
+set eco_edit_rounds {5}
+set eco_clock_copies [list slew 0 {u_spine.u_east_book.* u_spine.u_west_book.*} 3]
+set eco_midpoint_buffer BUFx4f_ASAP7_75t_L

@@ -6,10 +6,6 @@
 # slices' M6 pins and to the top's own M5 and M6 straps. The drop budget
 # at the top is 1.75% of the supply.
 
-set bump_pitch  50.0
-set pad_size    16.0
-set upper_pitch 12.5
-
 # ----------------------------------------------------------------------------
 # Standard cell grid
 # ----------------------------------------------------------------------------
@@ -23,16 +19,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700          -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700          -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.400          -offset 1.000
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 4.650 -pitch $upper_pitch   -offset 2.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 4.650 -pitch $upper_pitch   -offset 2.000
 
 # The kit's default via arrays break the deck's cut spacing on V6 and V8
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid top -layers {M7 M8}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+set upper_grid top
+source flow/cpe_top/pdn_upper.tcl
 
 # ----------------------------------------------------------------------------
 # Slices
