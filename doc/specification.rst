@@ -831,6 +831,16 @@ of a slice with a trial tree of its own. They are estimates.
    mean                                    +5.8          +12.5
    ======================================  ============  ============
 
+The spine's book registers (``u_spine.u_east_book`` and
+``u_spine.u_west_book``) are clocked earlier than the rest of the top on
+purpose. They launch ``book_data`` into the slices, whose registers see the
+clock about 130 ps before them at the slow corner on the routed top, while
+the paths into them leave over 600 ps of setup slack. In the top's fifth ECO
+round each of their leaves gets a copy fed three levels higher in the
+register tree, through one branch buffer beside them, so that they see the
+clock about 100 ps earlier (run 27). Hold from them into the slices kept at
+least 122 ps at the fast corner before the change.
+
 Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
 resistance low over the service life. The plan routes clock nets with

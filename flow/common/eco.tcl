@@ -35,6 +35,8 @@ set setup_repair_options {}
 set cap_margin  0
 set eco_hold_margin 0
 set eco_split_clock_nets 0
+# the SDC's clock path limit
+set eco_split_slew_limit 60
 set eco_shift_hold 0
 set eco_flavour_rounds {}
 set eco_keep_wires_rounds {}
@@ -238,8 +240,7 @@ if {$flavour_round} {
     # The split comes after the repairs, which stop on the nets that it
     # makes outside the parasitics estimator (EST-0104).
     if {$eco_split_clock_nets} {
-        # 60 ps: the SDC's clock path limit
-        set split [eco_repair::split_clock_nets 60]
+        set split [eco_repair::split_clock_nets $eco_split_slew_limit]
         puts "eco: [expr {[llength $split] / 2}] clock nets split"
         foreach {name moved} $split {
             puts "eco:   $name, $moved sinks moved to the copy"

@@ -189,7 +189,7 @@ namespace eval eco_repair {
                 continue
             }
             set net [$iterm getNet]
-            if {$net ne "NULL"} {
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
                 dict set nets [$net getName] $net
             }
         }
