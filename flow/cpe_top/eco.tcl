@@ -22,10 +22,6 @@ set eco_cap_margin  10
 # slew limit at 96 pins (run 22). Their drivers are copied and the far
 # half of the sinks moved over.
 set eco_split_clock_nets 1
-# Clock buffers' inputs take the data limit, 90 ps. With M8 strapped
-# densely, six leaf buffers 100 um below their driver at the south port
-# read 110 to 122 ps at SS (run 27).
-set eco_split_slew_limit 90
 
 # Hold repair on shift paths too: the functional SDC holds scan_en and the
 # clk chains' scan_in by case analysis, and sign-off's shift mode found 8
@@ -53,7 +49,7 @@ set eco_flavour_rounds {2}
 # FF on scan hops. It keeps the wires of every unchanged net, and its
 # router also takes up the 20 markers that the first round left in the
 # clock corner.
-set eco_keep_wires_rounds {3 5 6 7}
+set eco_keep_wires_rounds {3 5 6}
 
 # The fourth round rebuilds M8 and M9 (flow/cpe_top/eco_grid.tcl): with
 # the signed-off slices' own power, run 26's top dropped 3.55% against
@@ -72,8 +68,5 @@ set eco_grid_rounds {4}
 # registers of u_spine.gen_slot[5].u_final 110 um from their leaf buffer),
 # and data nets over their limit a buffer halfway.
 set eco_edit_rounds {5}
-# The seventh round repairs the slew that the sixth round's buffers left
-# once routed: repair_design had sized them on wire load models
-# (EST-0027), and a BUFx2 of the sixth round drove 140 um at 231 ps.
 set eco_clock_copies [list slew 0 {u_spine.u_east_book.* u_spine.u_west_book.*} 3]
 set eco_midpoint_buffer BUFx4f_ASAP7_75t_L
