@@ -161,14 +161,14 @@ route: cts
 # eco_flavour_rounds: such a round only swaps cells for another flavour of
 # the same cell and routes nothing again. The top's second round is one.
 # A round in eco_keep_wires_rounds removes only the changed nets' wires,
-# and the router then works incrementally. The top's third, fifth and
-# sixth rounds are such. A round in eco_grid_rounds only rebuilds supply
+# and the router then works incrementally. The top's third and its fifth
+# to seventh rounds are such. A round in eco_grid_rounds only rebuilds supply
 # wiring by the level's eco_grid.tcl (the top's fourth), and one in
 # eco_edit_rounds makes the level's clock copies and slew buffers in place
-# of the repair (the top's fifth).
+# of the repair (the top's fifth and seventh).
 # The settings are kept in a file among the stage's inputs.
 ECO_REPAIR ?= 1
-ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),6,1)
+ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),7,1)
 
 ECO_COMMAND = for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	export FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) FLOW_ECO_REPAIR=$(ECO_REPAIR); \

@@ -261,6 +261,11 @@ if {$flavour_round} {
             puts "eco:   $count sinks of $leaf to a copy fed from $source"
         }
     }
+    set restored [eco_repair::restore_midpoint_drivers]
+    puts "eco: [expr {[llength $restored] / 2}] drivers moved back to their midpoint buffer's input"
+    foreach {name net} $restored {
+        puts "eco:   $name onto $net"
+    }
     if {$eco_midpoint_buffer ne ""} {
         set midpoints [eco_repair::midpoint_buffers $eco_midpoint_buffer 60]
         puts "eco: [expr {[llength $midpoints] / 2}] data nets buffered halfway"
@@ -273,6 +278,13 @@ if {$flavour_round} {
     puts "eco: grid round, no repair"
 } else {
     puts "eco: repair left out (ECO_REPAIR=0)"
+}
+
+# A net with loads and no driver, or two, stops the round: the gate
+# simulation is the only other check that sees it
+set faults [eco_repair::driver_faults]
+if {[llength $faults] > 0} {
+    error "eco: [expr {[llength $faults] / 2}] nets without exactly one driver: [lrange $faults 0 19]"
 }
 
 # ----------------------------------------------------------------------------

@@ -435,7 +435,7 @@ namespace eval eco_repair {
                 continue
             }
             set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} {
                 continue
             }
             set net [$iterm getNet]
@@ -476,5 +476,60 @@ namespace eval eco_repair {
             lappend inserted $net_name [llength $sinks]
         }
         return $inserted
+    }
+
+    # Drivers moved by mistake
+    # Run 27's first midpoint buffers took every pin over its limit as a
+    # sink, drivers too, so four drivers went onto their buffer's output
+    # net and left the input net undriven (gate simulation failed on
+    # quotes). Each such driver goes back to the buffer's input net.
+    proc restore_midpoint_drivers {} {
+        set block [ord::get_db_block]
+        set restored {}
+        foreach inst [$block getInsts] {
+            if {![string match slew_midpoint_* [$inst getName]]} {
+                continue
+            }
+            set input_net  [[$inst findITerm A] getNet]
+            set output_net [[$inst findITerm Y] getNet]
+            foreach iterm [$output_net getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getInst] ne $inst} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                    lappend restored [[$iterm getInst] getName] [$input_net getName]
+                }
+            }
+        }
+        return $restored
+    }
+
+    # Signal nets whose number of drivers is not one, ports counted
+    proc driver_faults {} {
+        set faults {}
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set drivers 0
+            set loads   0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    incr drivers
+                } else {
+                    incr loads
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    incr drivers
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0 && $drivers != 1} {
+                lappend faults [$net getName] $drivers
+            }
+        }
+        return $faults
     }
 }

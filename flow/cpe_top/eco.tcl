@@ -49,7 +49,7 @@ set eco_flavour_rounds {2}
 # FF on scan hops. It keeps the wires of every unchanged net, and its
 # router also takes up the 20 markers that the first round left in the
 # clock corner.
-set eco_keep_wires_rounds {3 5 6}
+set eco_keep_wires_rounds {3 5 6 7}
 
 # The fourth round rebuilds M8 and M9 (flow/cpe_top/eco_grid.tcl): with
 # the signed-off slices' own power, run 26's top dropped 3.55% against
@@ -67,6 +67,13 @@ set eco_grid_rounds {4}
 # slew limit get a copy beside them (run 26: 137.1 ps at the three
 # registers of u_spine.gen_slot[5].u_final 110 um from their leaf buffer),
 # and data nets over their limit a buffer halfway.
-set eco_edit_rounds {5}
-set eco_clock_copies [list slew 0 {u_spine.u_east_book.* u_spine.u_west_book.*} 3]
-set eco_midpoint_buffer BUFx4f_ASAP7_75t_L
+set eco_edit_rounds {5 7}
+if {$round == 5} {
+    set eco_clock_copies [list slew 0 {u_spine.u_east_book.* u_spine.u_west_book.*} 3]
+    set eco_midpoint_buffer BUFx4f_ASAP7_75t_L
+}
+
+# The seventh round only puts back the four drivers that the fifth round
+# of run 27 had moved onto their midpoint buffers' outputs, which the gate
+# simulation of sign-off found. Built again, the fifth round leaves
+# drivers alone and the seventh changes nothing.

@@ -65,7 +65,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | Command | What it does |
 |---|---|
 | `make check` | The test command: bench, coverage and mutants through `signoff`, the latency, four-state and scan shift simulations, the technology check and its bad input, the two-arc view case in both timers and its bad input, the slice through placement with its floorplan check, and `signoff --early` on both levels |
-| `make place LEVEL=cpe_slice` | One level up to a stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `abstract`); `ECO_REPAIR=0` leaves out the ECO's repair, `ECO_ROUNDS` sets its rounds (six at the top, one at the slice) |
+| `make place LEVEL=cpe_slice` | One level up to a stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `abstract`); `ECO_REPAIR=0` leaves out the ECO's repair, `ECO_ROUNDS` sets its rounds (seven at the top, one at the slice) |
 | `make views LEVEL=cpe_slice` | The hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make signoff` | Both levels to their views, `signoff run` of the slice and then the top, and the project's own scripts |
 | `make checks LEVEL=...`, `make checks-bad` | Clock layers, clock skew and insertion delay, SLVT share, and each on its bad input |
