@@ -36,3 +36,8 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "macro_area_um2"
 min = 6554
+
+# outline at RTL freeze: 53% starting utilization, aspect 1:1.3 (135.86 x 176.58 um)
+[[goal]]
+figure = "die_area_um2"
+max = 23991

@@ -73,3 +73,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_reval_cycles"
 max = 1072
+
+# outline at RTL freeze: the 2:1 bounding box of the L (872.64 x 436.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 380751
