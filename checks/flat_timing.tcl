@@ -207,14 +207,25 @@ if {[llength $slices]} {
 set slice_worst [expr {[llength $slice_ends] ? [format %.1f [get_property [lindex $slice_ends 0] slack]] : "none"}]
 
 # and paths that end inside a slice, which the views' setup and hold
-# values model
-set entry_ends {}
+# values model; paths that only pass through a slice are left out
+set entry_worst none
 if {[llength $slices]} {
-    set entry_ends [find_timing_paths -path_delay $side \
-        -through [get_pins -of_objects $slices -filter "direction == input"] \
-        -group_path_count 1 -endpoint_path_count 1]
+    set prefixes [lmap slice $slices {string cat [get_full_name $slice] /}]
+    foreach end [find_timing_paths -path_delay $side \
+                     -through [get_pins -of_objects $slices -filter "direction == input"] \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        foreach prefix $prefixes {
+            if {[string first $prefix $endpoint] == 0} {
+                set slack [get_property $end slack]
+                if {$entry_worst eq "none" || $slack < $entry_worst} {
+                    set entry_worst [format %.1f $slack]
+                }
+                break
+            }
+        }
+    }
 }
-set entry_worst [expr {[llength $entry_ends] ? [format %.1f [get_property [lindex $entry_ends 0] slack]] : "none"}]
 
 set channel [open $report w]
 puts $channel [format "%-14s %s" mode $mode]

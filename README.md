@@ -102,24 +102,17 @@ input under `tests/cases/`.
 
 ## Open items
 
-- Top timing (runs/26): sign-off setup misses by 5.7 ps at SS on 4
-  endpoints inside the curve store (stage1 one-hot into stage2, whose
-  clock gates hang on different branches of the top's tree); 44 pins are
-  over the slew limit at SS, and 3 clock pins of the spine's
-  `gen_slot[5].u_final` register over 60 ps at TT. Hold passes.
-- Flat timing against the views (runs/26): flat timing of both levels
-  misses setup by up to 59.2 ps at SS on `book_data` paths from the
-  spine's book registers into slices 0, 1 and 5 (the capture register in
-  slice 5 is clocked 132 ps before the launching spine register, and the
-  slice's input hold buffers take 240 ps), where sign-off through the
-  views reads those paths as met. The view's setup constraint at
-  `bk_data[62]` is -14.2 ps, a scalar, against the equivalent of +44.5 ps
-  in flat timing. `write_timing_model` makes the views from underated
-  delays (no derate set in its session changed a value); sign-off derates
-  the views' output arcs as cell delays, but not their setup and hold
-  constraints, which so lack about 45 ps of on-chip variation at SS, and
-  8 ps more for the input slew. The views check compares only paths out
-  of the slices.
+- Top timing and slew (runs/27): TOP_TIMING_TBD
+- Flat timing (runs/27): -1.5 ps at SS at one endpoint, a path from the
+  spine through slice 2 into a quote merge clock gate; hold at FF -5.7 ps
+  over two endpoints from `quote_ready`, and -7.1 ps over two in shift
+  mode. Paths into the slices meet setup (+15.8 ps) and hold (+32.0 ps),
+  and the views read them within 2.1 ps of flat timing, since the views'
+  setup and hold values carry the derates (run 27; before, they were the
+  underated scalars of `write_timing_model`, 40 ps optimistic at SS).
+- The spine's book registers are clocked about 100 ps earlier than the
+  rest of the top on purpose (specification, section 10), by leaf copies
+  that an ECO round makes; the tree stage does not build them.
 - The flow's sessions hold both corners' derates, so the ECO's hold repair
   at FF reads the capture clock 1.113 late instead of 1.05, about 20 ps
   more pessimistic than sign-off (runs/24, section 24.1's session).
@@ -134,10 +127,13 @@ input under `tests/cases/`.
   tree stage was built before a later edit of
   `flow/common/scan_reorder.tcl`, and its route stage before the clock
   rule change of run 26; the top's stages were built on earlier slice
-  views and SDC. Run 26's stages were run by their stage commands.
+  views and SDC, and any change of the slice's views starts the top again
+  from its floorplan. Runs 26 and 27 ran their stages by their stage
+  commands. `make power-sources` and `make checks LEVEL=cpe_top` build
+  their stage chains first, so on this tree they start those rebuilds.
 - Clock skew: the slice's own check reads 48.8 ps at SS against 45 ps
-  (sign-off's clock checks pass); the top's reads 711.0 ps at SS over
-  every register (run 26).
+  (sign-off's clock checks pass); the top's reads 723.7 ps at SS over
+  every register (run 27).
 - The clock rule: neither level keeps `CLOCK_1W2S` as built. Read back
   with the rule, the routed slice's clock wires break its spacing at
   thousands of places, its leaf nets among them, for a cause not found;
@@ -145,17 +141,13 @@ input under `tests/cases/`.
   specification section 10).
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
-  stage writes and `make power-sources` copies; `make signoff` fails when
-  the two differ.
+  stage, or its grid ECO round, writes and `make power-sources` copies;
+  `make signoff` fails when the two differ. Run 27's copy was made by
+  hand from the grid round's file.
 - The clock rule is double spacing at single width, since the plan's
   double width breaks the kit's rectangle-only rule (run 11, specification
   section 10).
-- Static IR drop at the top (runs/26): with each slice counted at its own
-  run's 94.89 mW, the top's drop reads 3.40% on VDD and 3.55% on VSS
-  against 1.75%, worst at the slices' own nodes (19.7 to 24.8 mV), and
-  12.6 mV (1.80%) on VSS at the bottom row's end beside them; the grid
-  over and beside the slices needs more metal or feed points. The slice's
-  own drop passes (0.41%).
+- Static IR drop at the top: TOP_IR_TBD
 - Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
   for 5 and 17, and 19 only changes quote order and timing, which the
   interface leaves free. They are listed with their analysis in the bench's
