@@ -177,7 +177,51 @@ its seventh round then changes nothing.
 27.5 Sign-off
 =============
 
-TBD
+The locked limits gained an outline goal for each level at this run's
+start (the die at most 380,751 um2 at the top and 23,991 um2 at the
+slice), and were copied again. The slice's whole ``signoff run -j 4
+--record`` (01:14 to about 01:30) then ended **SIGNOFF PASS cpe_slice: 28
+passed** (die 23,990.9 um2), with run 26's figures: setup +10.4 ps, hold
++12.2 ps, drop 0.41%.
+
+The top's whole ``signoff run -j 8 --record`` ran from 01:14, on the final
+stage of round 7 (01:01 to 01:05) with the new slice views. A first start at
+00:43, on round 6's final netlist, was stopped after its gate simulation
+failed (section 27.4) and its lock check failed on the old limits. Its
+checks:
+
+.. table:: Table 5. The top's sign-off, run 26 and run 27
+
+   =============  ===================================  ===================================
+   Check          Run 26                               Run 27
+   =============  ===================================  ===================================
+   ir             fail, 3.40% VDD, 3.55% VSS           pass, 1.55% VDD, 1.20% VSS
+   slack          open, setup -5.7 ps over 4           open, setup -2.8 ps at 1 endpoint
+                  endpoints (curve store)              (``book_data[10]`` into
+                                                       ``u_book_stage.received[2]``)
+   electrical     open, 44 pins at SS, worst 146.7 ps  open, 28 pins at SS, worst 231.7 ps
+                                                       (``wire12510/A``), 16 at TT, 13 at FF
+   clocks         open, 3 clock pins at TT over 60 ps  pass
+   drc            pass                                 pass (775 of 3,872 windows)
+   lvs            pass                                 pass
+   gatesim        pass                                 pass, 24 of 24
+   routing        pass                                 ROUTING_TBD
+   levels         pass                                 LEVELS_TBD
+   =============  ===================================  ===================================
+
+VERDICT_TBD
+
+Hold is met at every corner in both modes. The one setup miss is a port
+path, whose input delay counts from the mean clock arrival of the port
+registers; the flow's own timer, which holds both corners' derates, read
+it at -20.4 ps, so the ECO's setup repair worked on it without closing it.
+Of the 28 slew misses at SS (``timing/func/SS/max_slew.rpt``), 11 are
+clock buffers' inputs: the six leaf buffers beside the south port (105.3
+to 114.6 ps), two copies on the east region's first-level net, the west
+region's chain and two more leaves (103.7 to 107.5 ps). Eight are wire
+buffers of rounds 6 and earlier on long nets (``wire12510/A`` and
+``wire12507/A``, BUFx2 stages 140 um apart on the bottom row, 230.6 and
+231.7 ps), and the rest are data pins from 91.3 to 147.1 ps.
 
 27.6 Own checks
 ===============
@@ -198,14 +242,17 @@ On the final top of round 7 with run 26's slice:
                                 out of them +24.3 ps
    Flat timing, shift at SS     met                                         pass
    Flat timing, shift at FF     hold -7.1 ps over 2 endpoints               fail
-   Views against flat timing    TBD                                         TBD
+   Views against flat timing    into the slices 13.78 against 15.8 ps       pass
+                                (SS), 34.06 against 32.0 ps (FF); out of
+                                them 22.26 against 24.3 ps (FF)
    Channels                     10.824 um                                   pass
    Utilization, slice and L     53.33%, 52.63% of the L                     pass
    Clock layers                 156 of 508 trunk nets below M5, 1,031       fail
                                 clock nets without ``CLOCK_1W2S``
    Clock skew and insertion     723.7 ps at SS, 448.0 ps at FF              fail
    SLVT share                   3.6% of 30,822 cells                        pass
-   Scan shift simulation        TBD                                         TBD
+   Scan shift simulation        SCAN PASS, 82 chains, 2,380 cycles; a       pass
+                                chain one flop too long rejected (356 s)
    ===========================  ==========================================  ======
 
 Flat timing's figure for paths into the slices first took every path
@@ -223,4 +270,19 @@ keeps the paths whose endpoint lies in a slice (+15.8 ps).
   ``build/cpe_slice/6_global_route.odb`` and its log; no database that
   the slice's later stages or sign-off read was changed. The power
   sources were copied by hand from ``build/cpe_top/power_sources.toml``.
-- TBD
+  Later a ``make checks LEVEL=cpe_top``, whose target builds the final
+  stage first, began the same chain and started the slice's route stage
+  again; it was stopped within a minute, with the same result. The own
+  checks were then run by their scripts.
+- The first seventh round and the first sign-off start are above; the
+  scan shift simulation and flat timing started on the netlist with the
+  four moved drivers were stopped and run again on the final one.
+- The sign-off's own script for the drop analysis was run by hand on
+  altered copies of run 26's database and layer resistances (section
+  27.2); those trials are not sign-off results, and only the whole run
+  of section 27.5 is.
+- The flow's final report (both corners' derates) reads setup -36.8 ps
+  and hold -7.7 ps, against sign-off's -2.8 ps and met; the two have
+  differed by 20 to 40 ps since run 24.
+- ``make`` was not run from a clean checkout: the rounds, the final stage
+  and the views were run by their stage commands on ``build/``.

@@ -73,4 +73,11 @@ stopped before that stage.
    26    5288608    slice     ECO, keep wires    +1.8         0               +7.4    --        0       --                   26_incremental_eco
    26    f2ca566    slice     sign-off, PASS     +10.4        0               +12.2   --        0       7,473.4              26_incremental_eco
    26    f2ca566    top       sign-off, FAIL     -5.7         -8.4            +1.0    --        0       --                   26_incremental_eco
+   27    26effd0    top       ECO, round 4       -68.5        -505.8          -19.2   --        --      --                   27_grid_views_skew
+   27    26effd0    top       ECO, round 5       -25.0        -245.9          -53.8   --        0       --                   27_grid_views_skew
+   27    26effd0    top       ECO, round 6       -20.3        -119.2          -16.7   --        0       --                   27_grid_views_skew
+   27    cdcbcd7    top       ECO, 1st round 7   -31.3        -256.4          -70.1   --        0       --                   27_grid_views_skew
+   27    323855b    top       ECO, round 7       -20.4        -121.0          -16.6   --        0       --                   27_grid_views_skew
+   27    7ab48ef    slice     sign-off, PASS     +10.4        0               +12.2   --        0       7,473.4              27_grid_views_skew
+   27    7ab48ef    top       sign-off, TBD      -2.8         -2.8            TBD     --        TBD     --                   27_grid_views_skew
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

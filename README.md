@@ -12,17 +12,21 @@ the curve store, the sequencer, the spines and the interfaces.
 ![Routed cpe_slice, run 26](runs/cpe_slice_route.png)
 
 The slice is **signed off**: its whole `signoff run` ends SIGNOFF PASS
-with 28 checks passed (run 26), after an ECO that keeps the wires of every
-unchanged net took its 39 slew pins to none and routed 172 nets with no
-router marker in 445 s. The design as a whole is **not signed off**: the top fails sign-off on static IR drop (3.55% on VSS and 3.40% on VDD against 1.75%, worst at the slices, once each slice counts with its own run's 94.9 mW) and is open on setup (-5.7 ps over 4 endpoints at SS), on 44 slew pins and on 3 clock pins at TT; the top's whole `signoff run` passes the other 25 checks, routing, DRC, LVS and levels among them (run 26). Flat timing of both levels fails by
-59.2 ps at SS on paths from the spine's book registers into three slices,
-which sign-off through the slice views does not see (runs/26). The
+with 28 checks passed (run 27, with the locked outline goal; its layout is
+run 26's). The design as a whole is **not signed off**: the top's whole
+`signoff run` (run 27) is open on setup, 2.8 ps short at SS at one port
+endpoint (`book_data[10]`), and on 28 pins over the slew limit at SS; it
+passes static IR drop (1.55% on VDD, 1.20% on VSS against 1.75%, after
+its M8 and M9 straps were rebuilt denser), clock slew, DRC, LVS and gate
+simulation TOP_PASS_TBD. The slice views' setup and hold values now carry
+the derates, and flat timing of both levels misses setup by 1.5 ps at
+one endpoint, from 59.2 ps on the paths into the slices in run 26. The
 RTL is frozen at commit c076bec (specification, section 14). After the
 freeze, each quote merge node was given its own registered select per 16
 data bits, because the placed top's worst setup path ran from its one
 select (runs/13, section 13.4).
 
-![Routed cpe_top with six slices, run 26](runs/cpe_top_route.png)
+![Routed cpe_top with six slices, run 27](runs/cpe_top_route.png)
 
 ## Targets and results
 
@@ -31,28 +35,28 @@ measured figure, with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted | runs/26, 5288608 |
-| Main clock, top | 909 ps | sign-off setup -5.7 ps in func at SS over 4 of 11,786 endpoints (curve store `stage1_onehot` into `stage2_base`), after the third ECO round; flat timing -59.2 ps over 10 endpoints, 8 of them `book_data` paths from the spine into slices | runs/26, 6e03ce0 |
-| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off hold met at every corner in both modes (+1.0 ps at FF); flat timing -4.1 ps at FF at one endpoint from `quote_ready`, -6.2 ps over 2 in shift mode | runs/26 |
+| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted | runs/27, 7ab48ef |
+| Main clock, top | 909 ps | sign-off setup -2.8 ps in func at SS at 1 of 11,786 endpoints (`book_data[10]` into `u_book_stage.received[2]`), after the seventh ECO round; flat timing -1.5 ps at 1 endpoint, paths into the slices +15.8 ps | runs/27, 323855b |
+| Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off hold met at every corner in both modes; flat timing -5.7 ps at FF over 2 endpoints from `quote_ready`, -7.1 ps over 2 in shift mode | runs/27 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
 | Full revaluation, `reval_cycles` | 1,072 | 1,047 | bench workload, c076bec |
 | Slice cells | 26,000 planned | 38,385 synthesized (sign-off count), 51,591 routed | runs/26 |
 | Top cells, own logic | 15,000 planned | 18,205 synthesized, 43,087 placed | runs/12 |
 | SLICES | 6 to 8 | 6 | specification, section 13 |
 | Slice starting utilization, aspect | 53%, 1:1.3 | 53.3%, 135.86 x 176.58 um | runs/12, checks/utilization.tcl |
-| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.54% of the L used on the routed top, fill left out | runs/12, runs/24 |
+| Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.63% of the L used on the routed top, fill left out | runs/12, runs/27 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 565 to 566 and 1 of 62 (`pclk`) | runs/09, runs/13 |
-| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass; own check 48.8 ps at SS and 38.6 ps at FF against 45 ps | runs/26 |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice, 155 of 506 on the top; neither level keeps the clock rule as built (specification, section 10) | runs/26, checks/clock_layers.tcl |
-| Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/26 |
-| Static IR drop, top share | 1.75% | sign-off IR check fails: 3.40% VDD, 3.55% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW (run 25: 0.48% and 0.57% with the slices' power from their views) | runs/26 |
-| SLVT share | 28% | 1.2% of the slice's 51,591 cells, 3.6% of the top's 30,615 | runs/26 |
-| Maximum transition, data and clock | 90 ps, 60 ps | slice: none over (sign-off electrical passes); top after its third ECO round: 44 pins over at SS, worst 146.7 ps at `wire3539/A`, 24 at TT and 21 at FF; clock pins at TT: 3 of 5,339 over 60 ps (132.7 ps at `u_spine.gen_slot[5].u_final`) | runs/26 |
+| Clock skew at the slice's registers | port registers near the mean | sign-off clock checks pass at both levels; slice's own check 48.8 ps at SS and 38.6 ps at FF against 45 ps | runs/26, runs/27 |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 156 of 508 on the top (run 27); neither level keeps the clock rule as built (specification, section 10) | runs/27, checks/clock_layers.tcl |
+| Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/27 |
+| Static IR drop, top share | 1.75% | sign-off IR check passes: 1.55% VDD, 1.20% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW | runs/27 |
+| SLVT share | 28% | 1.2% of the slice's 51,591 cells, 3.6% of the top's 30,822 | runs/26, runs/27 |
+| Maximum transition, data and clock | 90 ps, 60 ps | slice: none over (sign-off electrical passes); top after its seventh ECO round: 28 pins over 90 ps at SS, worst 231.7 ps at `wire12510/A`, 16 at TT and 13 at FF; no clock pin over 60 ps at TT (sign-off clock check passes) | runs/27 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice (run 26): SIGNOFF PASS, 28 checks passed; top (run 26, whole run): SIGNOFF FAIL, 25 passed, routing, DRC, LVS and levels among them; failed: ir (3.55% VSS, 3.40% VDD against 1.75%); open: slack, electrical, clocks | runs/26 |
+| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; top (run 27, whole run): TOP_VERDICT_TBD | runs/27 |
 
 
 ## Using it
@@ -102,7 +106,14 @@ input under `tests/cases/`.
 
 ## Open items
 
-- Top timing and slew (runs/27): TOP_TIMING_TBD
+- Top timing and slew (runs/27): sign-off setup misses by 2.8 ps at SS
+  at one port endpoint (`book_data[10]` into `u_book_stage.received[2]`),
+  and 28 pins are over the 90 ps slew limit at SS: wire buffers of the
+  ECO's slew repair on long wires along the bottom row (up to 231.7 ps),
+  and 11 clock buffers' inputs up to 114.6 ps, six of them leaf buffers
+  100 um below their driver beside the south port. The ECO's repair sizes
+  its buffers on wire load models, so each round leaves some of these
+  once routed. Hold passes.
 - Flat timing (runs/27): -1.5 ps at SS at one endpoint, a path from the
   spine through slice 2 into a quote merge clock gate; hold at FF -5.7 ps
   over two endpoints from `quote_ready`, and -7.1 ps over two in shift
@@ -147,7 +158,10 @@ input under `tests/cases/`.
 - The clock rule is double spacing at single width, since the plan's
   double width breaks the kit's rectangle-only rule (run 11, specification
   section 10).
-- Static IR drop at the top: TOP_IR_TBD
+- Static IR drop at the top passes with 0.20% to spare on VDD (1.55%
+  against 1.75%); the M8 and M9 straps are already near the deck's
+  widest (specification, section 11), so more margin needs more bumps or
+  feed points.
 - Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
   for 5 and 17, and 19 only changes quote order and timing, which the
   interface leaves free. They are listed with their analysis in the bench's
