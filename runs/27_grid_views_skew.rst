@@ -205,11 +205,18 @@ checks:
    drc            pass                                 pass (775 of 3,872 windows)
    lvs            pass                                 pass
    gatesim        pass                                 pass, 24 of 24
-   routing        pass                                 ROUTING_TBD
-   levels         pass                                 LEVELS_TBD
+   routing        pass                                 pass
+   levels         pass                                 pass
    =============  ===================================  ===================================
 
-VERDICT_TBD
+The run ended at 03:05 (6,412 s, most of it in the routing check's
+strips)::
+
+   SIGNOFF OPEN cpe_top (not signed off): 27 passed; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures: setup slack -2.81 ps, hold slack +3.38 ps, die 380,751 um2
+(at the goal), 580.3 mW.
 
 Hold is met at every corner in both modes. The one setup miss is a port
 path, whose input delay counts from the mean clock arrival of the port

@@ -79,5 +79,5 @@ stopped before that stage.
    27    cdcbcd7    top       ECO, 1st round 7   -31.3        -256.4          -70.1   --        0       --                   27_grid_views_skew
    27    323855b    top       ECO, round 7       -20.4        -121.0          -16.6   --        0       --                   27_grid_views_skew
    27    7ab48ef    slice     sign-off, PASS     +10.4        0               +12.2   --        0       7,473.4              27_grid_views_skew
-   27    7ab48ef    top       sign-off, TBD      -2.8         -2.8            TBD     --        TBD     --                   27_grid_views_skew
+   27    7ab48ef    top       sign-off, OPEN     -2.8         -2.8            +3.4    --        0       --                   27_grid_views_skew
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

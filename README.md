@@ -17,8 +17,9 @@ run 26's). The design as a whole is **not signed off**: the top's whole
 `signoff run` (run 27) is open on setup, 2.8 ps short at SS at one port
 endpoint (`book_data[10]`), and on 28 pins over the slew limit at SS; it
 passes static IR drop (1.55% on VDD, 1.20% on VSS against 1.75%, after
-its M8 and M9 straps were rebuilt denser), clock slew, DRC, LVS and gate
-simulation TOP_PASS_TBD. The slice views' setup and hold values now carry
+its M8 and M9 straps were rebuilt denser), clock slew, routing, DRC, LVS,
+levels and gate simulation among its 27 checks passed (SIGNOFF OPEN). The
+slice views' setup and hold values now carry
 the derates, and flat timing of both levels misses setup by 1.5 ps at
 one endpoint, from 59.2 ps on the paths into the slices in run 26. The
 RTL is frozen at commit c076bec (specification, section 14). After the
@@ -56,7 +57,7 @@ measured figure, with the run and commit that made it.
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; top (run 27, whole run): TOP_VERDICT_TBD | runs/27 |
+| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; top (run 27, whole run): SIGNOFF OPEN, 27 passed, routing, DRC, LVS, IR, clocks and levels among them; open: slack, electrical | runs/27 |
 
 
 ## Using it
