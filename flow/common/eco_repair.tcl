@@ -294,6 +294,26 @@ namespace eval eco_repair {
         return $pins
     }
 
+    # A new clock buffer and its output net, named STEM_N and STEM_net_N
+    # after the first free N, at the mean of the points
+    proc clock_buffer {master stem points} {
+        set block [ord::get_db_block]
+        set count 1
+        while {[$block findInst ${stem}_$count] ne "NULL" || [$block findNet ${stem}_net_$count] ne "NULL"} {
+            incr count
+        }
+        set buffer [odb::dbInst_create $block $master ${stem}_$count]
+        set net    [odb::dbNet_create $block ${stem}_net_$count]
+        $net setSigType CLOCK
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                            [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $net
+        return [list $buffer $net]
+    }
+
     # Leaf buffer copies
     # The clock pins are grouped by the leaf net that clocks them. Each
     # group gets a copy of its leaf buffer at its centre, fed from the net
@@ -311,7 +331,6 @@ namespace eval eco_repair {
         }
         set copies {}
         set feeds  [dict create]
-        set count 0
         dict for {leaf_name sinks} $groups {
             set leaf [[$block findNet $leaf_name] getFirstOutput]
             if {$leaf eq "NULL"} {
@@ -331,25 +350,9 @@ namespace eval eco_repair {
                 set source_net [[[$driver getInst] findITerm A] getNet]
             }
 
-            incr count
-            while {[$block findInst clock_copy_$count] ne "NULL" || [$block findNet clock_copy_net_$count] ne "NULL"} {
-                incr count
-            }
-            set copy     [odb::dbInst_create $block [$leaf_buffer getMaster] clock_copy_$count]
-            set copy_net [odb::dbNet_create $block clock_copy_net_$count]
-            $copy_net setSigType CLOCK
-            set xs {}
-            set ys {}
-            foreach sink $sinks {
-                lassign [$sink getAvgXY] found x y
-                lappend xs $x
-                lappend ys $y
-            }
-            $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                              [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-            $copy setPlacementStatus PLACED
+            set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+            lassign [clock_buffer [$leaf_buffer getMaster] clock_copy $points] copy copy_net
             dict lappend feeds [$source_net getName] $copy
-            [$copy findITerm Y] connect $copy_net
             foreach sink $sinks {
                 $sink disconnect
                 $sink connect $copy_net
@@ -378,7 +381,6 @@ namespace eval eco_repair {
             }
             lappend clusters $source_name $cluster
         }
-        set branch_count 0
         foreach {source_name fed} $clusters {
             set source_net [$block findNet $source_name]
             if {$levels == 0 || [llength $fed] == 1} {
@@ -388,29 +390,13 @@ namespace eval eco_repair {
                 continue
             }
             set driver [[$source_net getFirstOutput] getInst]
-            incr branch_count
-            while {[$block findInst clock_branch_$branch_count] ne "NULL" || [$block findNet clock_branch_net_$branch_count] ne "NULL"} {
-                incr branch_count
-            }
-            set branch     [odb::dbInst_create $block [$driver getMaster] clock_branch_$branch_count]
-            set branch_net [odb::dbNet_create $block clock_branch_net_$branch_count]
-            $branch_net setSigType CLOCK
-            set xs {}
-            set ys {}
-            foreach copy $fed {
-                lassign [$copy getLocation] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            $branch setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-            $branch setPlacementStatus PLACED
+            set points [lmap copy $fed {$copy getLocation}]
+            lassign [clock_buffer [$driver getMaster] clock_branch $points] branch branch_net
             [$branch findITerm A] connect [[$driver findITerm A] getNet]
-            [$branch findITerm Y] connect $branch_net
             foreach copy $fed {
                 [$copy findITerm A] connect $branch_net
             }
-            puts "eco: [llength $fed] copies fed from $source_name hang on clock_branch_$branch_count, a copy of [$driver getName]"
+            puts "eco: [llength $fed] copies fed from $source_name hang on [$branch getName], a copy of [$driver getName]"
         }
         return $copies
     }
