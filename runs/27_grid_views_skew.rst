@@ -49,7 +49,10 @@ at SS and hold at FF on paths that end in a slice with flat timing
 
 The underated column is ``tests/cases/views_bad.sh``'s faulted slow view,
 whose tables are put back to the writer's scalar values; the check fails
-it, as ``make checks-top-bad`` now requires.
+it, as ``make checks-top-bad`` now requires. On run 27's top the same
+faulted view read 74.50 ps against flat timing's 15.8 ps (FAIL). Both were
+run by hand with the target's commands; the whole ``make checks-top-bad``
+was not run in this run.
 
 27.2 The top's M8 and M9
 ========================
