@@ -841,6 +841,20 @@ register tree, through one branch buffer beside them, so that they see the
 clock about 100 ps earlier (run 27). Hold from them into the slices kept at
 least 122 ps at the fast corner before the change.
 
+The book stage's ``received`` registers are clocked later than their
+leaf on purpose. They capture the ``book_data`` ports, whose budget counts
+from the mean clock arrival of the top's registers (752 ps at the slow
+corner on run 27's routed top), while their leaf sees the clock at about
+603 ps there, early derate applied; the paths that they launch leave at
+least 317 ps of setup slack. In the top's tenth ECO round their clock pins
+move to a BUFx4f fed from their own clock net (run 28).
+
+In its eighth and tenth ECO rounds the top gives a clock net whose far
+buffer inputs break the 90 ps transition limit once routed a copy of its
+driver halfway to them (six leaf buffers about 100 um below
+``clkbuf_3_1_0_clock_register_root_clk_regs`` at 114.6 ps in run 27, and
+the root net's far chain buffers of both regions).
+
 Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
 resistance low over the service life. The plan routes clock nets with

@@ -44,6 +44,13 @@ set eco_grid_rounds {}
 set eco_edit_rounds {}
 set eco_clock_copies {}
 set eco_midpoint_buffer {}
+set eco_clock_midpoints 0
+set eco_clock_delays {}
+set eco_stronger_driver {}
+set eco_route_blockages {}
+set eco_setup_role_rounds {}
+set eco_hold_uncertainty {}
+set eco_hold_role_rounds {}
 set eco_clock_rule_off 0
 set detail_route_passes {}
 source flow/$level/route.tcl
@@ -182,6 +189,24 @@ proc legalize_changed {} {
     }
     check_placement -verbose
 }
+# Routing blockages that the level's eco.tcl lists for this round, as
+# layer names and a box in um, are made before the global router reads
+# the block, and removed once the round is routed, so that the database
+# carries none
+set tech [[ord::get_db] getTech]
+set dbu  [$block getDbUnitsPerMicron]
+set round_blockages {}
+foreach {layers box} $eco_route_blockages {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    foreach layer_name $layers {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "eco: no layer $layer_name"
+        }
+        lappend round_blockages [odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2]
+    }
+    puts "eco: routing blockage on $layers over $box um"
+}
 if {!$flavour_round && !$grid_round} {
     global_route -start_incremental
 }
@@ -212,11 +237,42 @@ if {$flavour_round} {
     foreach {name from to} $swapped {
         puts "eco:   $name $from -> $to"
     }
+    # In a round of eco_setup_role_rounds, setup repair reads the slow
+    # corner's derates alone, as sign-off times setup at SS; hold repair
+    # keeps both corners' (eco_repair::role_derates).
+    set sdc_file constraints/$level.func.sdc
+    proc setup_repair {} {
+        if {$::round in $::eco_setup_role_rounds} {
+            eco_repair::role_derates $::sdc_file slow
+        }
+        repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp {*}$::setup_repair_options
+        if {$::round in $::eco_setup_role_rounds} {
+            eco_repair::role_derates $::sdc_file {slow fast}
+        }
+    }
     repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
+    setup_repair
     if {$hold_repair} {
         unset_dont_use {HB*xp67_ASAP7*}
         set_dont_use $hold_barred_cells
+        # Register clock pins that the level's eco.tcl gives a larger
+        # hold uncertainty for this repair alone (pin patterns, then the
+        # uncertainty in ps, in place of the SDC's)
+        # In a round of eco_hold_role_rounds, hold repair reads the fast
+        # corner's derates alone, as sign-off times hold at FF: under both
+        # corners' it read the capture clock at FF 1.113 late for 1.05,
+        # and left hold misses that its setup margin then barred (run 27,
+        # round 6: 66 endpoints left, sign-off's worst +3.4 ps).
+        if {$round in $eco_hold_role_rounds} {
+            eco_repair::role_derates $sdc_file fast
+        }
+        set held_pins {}
+        foreach {patterns uncertainty} $eco_hold_uncertainty {
+            set pins [get_pins $patterns]
+            set_clock_uncertainty -hold $uncertainty $pins
+            lappend held_pins {*}$pins
+            puts "eco: hold uncertainty $uncertainty ps at [llength $pins] clock pins ($patterns)"
+        }
         repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
         if {$eco_shift_hold} {
             # Shift paths: the functional SDC holds scan_en, and at the
@@ -230,11 +286,17 @@ if {$flavour_round} {
             repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
             set_case_analysis 0 $held
         }
+        if {[llength $held_pins] > 0} {
+            unset_clock_uncertainty -hold $held_pins
+        }
+        if {$round in $eco_hold_role_rounds} {
+            eco_repair::role_derates $sdc_file {slow fast}
+        }
         set_dont_use {HB*xp67_ASAP7*}
         # Hold buffers take over drivers' loads, as at the tree stage: 250
         # slew pins of the top became 415 without this (run 22)
         repair::electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-        repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$setup_repair_options
+        setup_repair
     }
 
     # The split comes after the repairs, which stop on the nets that it
@@ -261,10 +323,31 @@ if {$flavour_round} {
             puts "eco:   $count sinks of $leaf to a copy fed from $source"
         }
     }
+    foreach {patterns master} $eco_clock_delays {
+        set stages [eco_repair::clock_delay_stages [eco_repair::matching_clock_pins $patterns] $master]
+        puts "eco: [expr {[llength $stages] / 2}] clock delay stages of $master ($patterns)"
+        foreach {name count} $stages {
+            puts "eco:   $count sinks of $name"
+        }
+    }
     set restored [eco_repair::restore_midpoint_drivers]
     puts "eco: [expr {[llength $restored] / 2}] drivers moved back to their midpoint buffer's input"
     foreach {name net} $restored {
         puts "eco:   $name onto $net"
+    }
+    if {$eco_clock_midpoints} {
+        set clock_midpoints [eco_repair::clock_midpoint_buffers]
+        puts "eco: [expr {[llength $clock_midpoints] / 2}] clock nets buffered halfway"
+        foreach {name count} $clock_midpoints {
+            puts "eco:   $name, $count sinks"
+        }
+    }
+    if {$eco_stronger_driver ne ""} {
+        set stronger [eco_repair::stronger_drivers $eco_stronger_driver 60]
+        puts "eco: [expr {[llength $stronger] / 3}] drivers of data nets over the slew limit made stronger"
+        foreach {name from to} $stronger {
+            puts "eco:   $name $from -> $to"
+        }
     }
     if {$eco_midpoint_buffer ne ""} {
         set midpoints [eco_repair::midpoint_buffers $eco_midpoint_buffer 60]
@@ -407,6 +490,10 @@ if {$reshaped > 0} {
     }
     close $channel
     check_antennas -report_file $report_dir/6_eco_antennas_$round.rpt
+}
+
+foreach blockage $round_blockages {
+    odb::dbObstruction_destroy $blockage
 }
 
 # Extraction rewrites every wire as one ordered path, and KLayout's DEF

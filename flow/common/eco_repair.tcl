@@ -464,6 +464,176 @@ namespace eval eco_repair {
         return $inserted
     }
 
+    # Repeaters on long clock nets
+    # The tree builder and the region trunks leave some clock nets whose
+    # far buffers' inputs break the design's slew limit once routed: run
+    # 27's sign-off read 114.6 ps at SS at six leaf buffers 90 to 105 um
+    # below their driver, clkbuf_3_1_0_clock_register_root_clk_regs, and
+    # 106.8 ps at the west region's first chain buffer, 106 um from the
+    # root. Each clock net with buffer inputs over the limit at the slow
+    # corner gets a copy of its driver halfway between the driver and
+    # those inputs' centre, and they move to it: a second stage on a
+    # quarter of the wire each, where the net's wire delay had been about
+    # a buffer's delay (37 ps on the first net), so the branch's latency
+    # stays near where it was. The next repair round times the change.
+    proc clock_midpoint_buffers {} {
+        set block [ord::get_db_block]
+        set sinks_of [dict create]
+        foreach {pin_name limit} [slew_violators] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || [get_property $pin is_register_clock]} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$iterm isOutputSignal]} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
+            dict lappend sinks_of [$net getName] $iterm
+        }
+        set inserted {}
+        dict for {net_name sinks} $sinks_of {
+            set net    [$block findNet $net_name]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} {
+                puts "eco: $net_name is driven by [[$driver getMaster] getName], not a buffer, and keeps its sinks"
+                continue
+            }
+            set centre [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+            set xs [lmap point $centre {lindex $point 0}]
+            set ys [lmap point $centre {lindex $point 1}]
+            lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+            set sink_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set sink_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            # the buffer at the mean of the driver's pin and the sinks' centre
+            lassign [clock_buffer [$driver getMaster] clock_midpoint \
+                         [list [list $driver_x $driver_y] [list $sink_x $sink_y]]] buffer buffer_net
+            [$buffer findITerm A] connect $net
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $buffer_net
+            }
+            lappend inserted $net_name [llength $sinks]
+        }
+        return $inserted
+    }
+
+    # A later clock for chosen registers
+    # The registers' clock pins move to a new buffer of MASTER at their
+    # centre, fed from the net that clocks them, one stage below it:
+    # useful skew for registers whose capture misses setup while their
+    # launch has hundreds of ps to spare. Run 27's top clocked
+    # u_book_stage.received at 603 ps at SS (early) against the mean
+    # arrival of 752 ps from which the book ports' budget counts, and
+    # missed setup from book_data[10] by 2.8 ps (7.8 ps after its eighth
+    # ECO round), with at least 317 ps from those registers onwards.
+    proc clock_delay_stages {clock_pins master_name} {
+        set block  [ord::get_db_block]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco: no cell $master_name"
+        }
+        set groups [dict create]
+        foreach clock_pin $clock_pins {
+            dict lappend groups [[$clock_pin getNet] getName] $clock_pin
+        }
+        set stages {}
+        dict for {net_name sinks} $groups {
+            set net [$block findNet $net_name]
+            set points [lmap sink $sinks {lrange [$sink getAvgXY] 1 2}]
+            lassign [clock_buffer $master clock_delay $points] buffer buffer_net
+            [$buffer findITerm A] connect $net
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $buffer_net
+            }
+            lappend stages $net_name [llength $sinks]
+        }
+        return $stages
+    }
+
+    # Stronger drivers on data nets over the slew limit
+    # A net that crosses a slice runs on M7 over it, with no row beneath
+    # for a buffer: run 27's pclk scan hop net12507 spans slice 2's
+    # 138 um from a BUFx2, and the midpoint buffer of the eighth round was
+    # legalized 70 um away, beside the far pin (139.5 ps there at SS).
+    # Buffers weaker than MASTER that drive a net with a data pin over its
+    # limit at the slow corner become MASTER; delay cells are left alone.
+    proc stronger_drivers {master_name clock_limit_ps} {
+        set db     [ord::get_db]
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            error "eco: no cell $master_name"
+        }
+        set target_cap [get_property [lindex [get_lib_pins */$master_name/A] 0] capacitance]
+        set done [dict create]
+        set swapped {}
+        foreach {pin_name limit} [slew_violators] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || $limit <= $clock_limit_ps} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+                continue
+            }
+            set driver [[$net getFirstOutput] getInst]
+            set from [[$driver getMaster] getName]
+            if {[dict exists $done [$driver getName]] || ![string match BUF* $from]} {
+                continue
+            }
+            dict set done [$driver getName] 1
+            # weaker: a smaller input pin, as the kit's buffers grow
+            set from_cap [get_property [lindex [get_lib_pins */$from/A] 0] capacitance]
+            if {$from_cap >= $target_cap} {
+                continue
+            }
+            $driver swapMaster $master
+            lappend swapped [$driver getName] $from $master_name
+        }
+        return $swapped
+    }
+
+    # Derates for one corner's role
+    # The flow's sessions hold both corners, and OpenSTA keeps one set of
+    # derates, so the SDC applies both end-of-life factors to both
+    # corners: setup at SS then reads the capture clock at 0.912 where
+    # sign-off reads 0.95, about 35 ps more pessimistic on the top's
+    # routed paths (run 27: -36.8 ps in the flow's final report against
+    # sign-off's -2.8 ps). This sets the derates that the level's SDC
+    # gives ROLE alone, by evaluating the SDC's own derate lines.
+    proc role_derates {sdc_file role} {
+        set channel [open $sdc_file]
+        set lines [split [read $channel] \n]
+        close $channel
+        set corner_roles $role
+        set count 0
+        foreach line $lines {
+            if {[regexp {^\s*set\s+(cell|macro)_(late|early)\s} $line]
+                || [regexp {^\s*set\s+sram_cells\s} $line]
+                || [regexp {^\s*set_timing_derate\s} $line]} {
+                eval $line
+                if {[string match set_timing_derate* [string trim $line]]} {
+                    incr count
+                }
+            }
+        }
+        if {$count == 0} {
+            error "eco: no set_timing_derate in $sdc_file"
+        }
+        return $count
+    }
+
     # Drivers moved by mistake
     # Run 27's first midpoint buffers took every pin over its limit as a
     # sink, drivers too, so four drivers went onto their buffer's output
