@@ -1074,3 +1074,27 @@ Table 27 gives the counts of the frozen RTL.
 
 The top's placed count includes the buffers that repair added on its
 missed paths.
+
+Table 28 gives the planned size corrected to the built levels, which
+replaces Table 24 as the size that the design is held to: the function of
+Tables 25 and 26 stands, and no logic is padded or cut to meet the old
+figure. Table 24 counted the slice's hold buffers and scan in its 26,000
+cells; the slice's routed netlist holds twice that. Its synthesized logic
+stands 1.48 times the plan, mostly in the lanes' two 41 x 35 multipliers
+and the price engine with its emit unit (section 13, Table 26), and the
+layout adds 13,206 cells to it: hold buffers on the SRAM inputs, which
+need the hold of Table 11 at every corner, the clock tree, and the
+buffers of slew and timing repair. The top's own logic grows from 18,190
+synthesized cells to 30,856 routed, by its clock tree, its hold buffers
+on scan hops and ports, and the repeaters of the spine and the long scan
+hops. The split of the added cells by kind is not yet counted.
+
+.. table:: Table 28. Planned size, corrected to the built levels
+
+   ==============================  ============  ========  ======  ==============
+   Level                           Synthesized   Routed    Macros  Run
+   ==============================  ============  ========  ======  ==============
+   ``cpe_slice``                   38,385        51,591    12      runs/26
+   ``cpe_top``, own logic          18,190        30,856    0       runs/28
+   Design, 6 slices                248,500       340,402   72      runs/26, 28
+   ==============================  ============  ========  ======  ==============

@@ -80,4 +80,9 @@ stopped before that stage.
    27    323855b    top       ECO, round 7       -20.4        -121.0          -16.6   --        0       --                   27_grid_views_skew
    27    7ab48ef    slice     sign-off, PASS     +10.4        0               +12.2   --        0       7,473.4              27_grid_views_skew
    27    7ab48ef    top       sign-off, OPEN     -2.8         -2.8            +3.4    --        0       --                   27_grid_views_skew
+   28    712e725    top       ECO 8, 1 corner    -7.8         -14.1           +1.1    --        0       --                   28_slew_rounds
+   28    712e725    top       ECO 9, 1 corner    -8.4         -11.2           +4.2    --        0       --                   28_slew_rounds
+   28    712e725    top       ECO 10, 1 corner   +3.0         0               +4.7    --        0       --                   28_slew_rounds
+   28    712e725    top       ECO 11, 1 corner   +3.0         0               +4.7    --        0       --                   28_slew_rounds
+   28    712e725    top       sign-off, PASS     +3.0         0               +4.7    --        0       --                   28_slew_rounds
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================
