@@ -853,7 +853,7 @@ In its eighth and tenth ECO rounds the top gives a clock net whose far
 buffer inputs break the 90 ps transition limit once routed a copy of its
 driver halfway to them (six leaf buffers about 100 um below
 ``clkbuf_3_1_0_clock_register_root_clk_regs`` at 114.6 ps in run 27, and
-the root net's far chain buffers of both regions).
+the far chain buffer of each region on the root net).
 
 Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's

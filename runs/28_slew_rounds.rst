@@ -32,8 +32,8 @@ Read on run 27's final database at SS (one corner):
    ==========================================  ======  ==================
    Two pclk scan hops across slice 2 on one    4       231.7 ps,
    M2 track below it, each from a BUFx2                ``wire12510/A``
-   Flops' QN and hold buffers on short nets    9       147.1 ps
-   with a far load or a detour
+   Flops' QN outputs and a hold buffer on      9       147.1 ps
+   nets spanning 9 to 15 um
    BUFx2 repair buffers on 55 to 60 um nets    4       120.8 ps
    Clock nets: six leaves 90 to 105 um below   11      114.6 ps
    their driver, three buffers of one east
@@ -42,10 +42,10 @@ Read on run 27's final database at SS (one corner):
    ==========================================  ======  ==================
 
 Each ECO repair round sizes its new buffers on wire load models, since
-the nets that it makes have no parasitics in its session (EST-0027), and
-in the round's second ``repair_design`` pass it found 42 pins over the
-limit on the extracted nets and resized one: its own Steiner estimate
-read them as met.
+the nets that it makes have no parasitics in its session (EST-0027). In
+run 27's sixth round, the second ``repair_design`` pass found 42 pins
+over the limit on the extracted nets and resized one instance; why it
+left the rest was not traced.
 
 28.2 The rounds
 ===============
@@ -53,9 +53,9 @@ read them as met.
 - Round 8, an edit: each clock net whose far buffer inputs were over the
   limit gets a copy of its driver halfway to them
   (``eco_repair::clock_midpoint_buffers``, 4 nets), and each data net over
-  it a BUFx4f halfway (8 nets). The two midpoint buffers of the scan hops
-  were legalized beside their far pin, 70 um from the midpoint, since no
-  row lies below a slice.
+  it a BUFx4f halfway (8 nets). The midpoint buffers of the two scan hops
+  could not stand at their midpoints, since no row lies below a slice:
+  ``slew_midpoint_23`` was legalized beside its far pin, 70 um away.
 - Round 9, a repair: setup repair reads the slow corner's derates alone
   and hold repair the fast corner's alone (``eco_repair::role_derates``
   evaluates the SDC's own derate lines for one role), and the quote
@@ -66,8 +66,9 @@ read them as met.
   ``repair_design`` put BUFx2 drivers on the two scan hops again.
 - Round 10, an edit: the book stage's 11 ``received`` registers move to a
   BUFx4f fed from their own clock nets (``eco_repair::clock_delay_stages``,
-  2 stages); the root net's two far chain buffers get a midpoint copy each
-  (east and west regions then both have one); buffers weaker than a
+  2 stages); the root net's far east chain buffer gets a midpoint copy,
+  as round 8 gave the west one, and so does one buffer on
+  ``clock_slice_root_clk``; buffers weaker than a
   BUFx12f that drive a data net over the limit become BUFx12f (2), and
   two data nets get a midpoint buffer.
 - Round 11, an edit: routing blockages on M2 to M5 in the 1.26 um strip
@@ -121,8 +122,9 @@ slew limit at SS or FF. Table 2's round 11 column holds for both.
 ``u_book_stage.received`` captures the ``book_data`` ports. Their budget
 counts from the mean clock arrival of the top's registers, 752 ps at SS,
 and these registers see the clock at 603 ps there with the early derate
-(725 ps late): the port path has 150 ps less than its budget. Round 8's
-clock midpoints moved the mean later and the path to -7.8 ps; round 9's
+(725 ps late): the port path has 150 ps less than its budget. After
+round 8, whose clock midpoint buffers moved clock arrivals and with them
+the mean, the path read -7.8 ps; round 9's
 setup repair, reading it at sign-off's derates, resized one cell and left
 it. The paths that these registers launch had 317 ps of setup slack or
 more, and hold into them at FF at least 11.9 ps, so round 10 clocks them
