@@ -206,4 +206,4 @@ input under `tests/cases/`.
   15,000. The specification's Table 28 gives the corrected plan and its
   reason; the split of the cells that layout adds, by kind, is not yet
   counted.
-- `make check` took about 13 minutes on a clean clone with an empty HOME at ae6a236, beside the top's sign-off, with 17 steps passed.
+- `make check` took about 12 minutes on a clean clone with an empty HOME at d5c5442, alone on the machine, with 17 steps passed.
