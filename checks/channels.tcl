@@ -4,7 +4,7 @@
 
 # CHECK_DB=build/cpe_top/4_place.odb openroad -no_init -no_splash -exit checks/channels.tcl
 
-set database $::env(CHECK_DB)
+set database      $::env(CHECK_DB)
 set channel_limit 12.0
 
 set failures 0
@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 set um    [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
 
-# The logic column holds the notch's inner corner in x; it is no channel.
+# The logic column holds the notch's inner corner in x and is not a channel.
 set corner_x [expr {[$die xMax] / 2.0 / $um}]
 
 # ----------------------------------------------------------------------------

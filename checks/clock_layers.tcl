@@ -4,16 +4,6 @@
 
 # openroad -exit checks/clock_layers.tcl, with CHECK_DB (routed database)
 # and CHECK_REPORT (report file) in the environment.
-#
-# A trunk net is a clock net that drives at least one tree cell (buffer,
-# inverter or clock gate whose output is connected), so every net between
-# the root and the last buffer level above the leaves. A net that drives
-# only register and macro clock pins is a leaf net and is not held here.
-# Every wire and via of a trunk net must lie on the trunk bottom layer or
-# above, except pin access: a wire or via below it whose box lies within
-# pin_access_um of a pin of the same net (an instance pin or a port).
-# Every trunk net must carry the clock rule, and every leaf net the
-# default rule.
 
 set pin_access_um 1.0
 
@@ -49,8 +39,8 @@ set bottom_level [[$tech findLayer $clock_trunk_bottom_layer] getRoutingLevel]
 # Clock network
 # ----------------------------------------------------------------------------
 
-# Clocks are found from the port named clk through any cell with a clock
-# pin, so no SDC is needed.
+# A tree cell is a buffer, inverter or clock gate whose output is
+# connected. Clocks are traced from the port clk without an SDC.
 proc is_tree_cell {inst} {
     set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
     if {$cell eq "NULL"} {
@@ -83,10 +73,12 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
     exit 1
 }
 
+# A trunk net drives at least one tree cell. A leaf net drives only
+# register and macro clock pins, and takes the default rule.
 set trunk_nets {}
 set leaf_nets  {}
-set pending [list [$clock_port getNet]]
-set seen    {}
+set pending    [list [$clock_port getNet]]
+set seen       {}
 while {[llength $pending] > 0} {
     set pending [lassign $pending net]
     if {[dict exists $seen [$net getName]]} {
@@ -137,7 +129,8 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-# whether a shape lies inside a pin box grown by the reach
+# Pin access is a trunk shape below the bottom layer whose box lies within
+# pin_access_um of a pin or port of the same net.
 proc near_pin {shape boxes reach} {
     lassign $shape x0 y0 x1 y1
     foreach box $boxes {

@@ -6,19 +6,14 @@
 # CHECK_SPEF, CHECK_CORNER (slow or fast), CHECK_SKEW_PS,
 # CHECK_INSERTION_PS and CHECK_REPORT in the environment. One corner is
 # loaded per session, as sign-off times them.
-#
-# Insertion delay is the late latency of the rising clock edge at each
-# register and memory clock pin. Skew is the largest insertion delay less
-# the smallest, within one clock. The smallest early latency is reported
-# beside them.
 
-set level     $::env(CHECK_LEVEL)
-set database  $::env(CHECK_DB)
-set spef      $::env(CHECK_SPEF)
-set corner    $::env(CHECK_CORNER)
+set level           $::env(CHECK_LEVEL)
+set database        $::env(CHECK_DB)
+set spef            $::env(CHECK_SPEF)
+set corner          $::env(CHECK_CORNER)
 set skew_limit      $::env(CHECK_SKEW_PS)
 set insertion_limit $::env(CHECK_INSERTION_PS)
-set report    $::env(CHECK_REPORT)
+set report          $::env(CHECK_REPORT)
 
 foreach path [list $database $spef] {
     if {![file exists $path]} {
@@ -50,8 +45,10 @@ set_propagated_clock [all_clocks]
 # Latency at each clock pin
 # ----------------------------------------------------------------------------
 
-# Skew and insertion are judged within each clock, since registers of
-# unrelated clocks (clk and pclk at the top) exchange no timed path.
+# Insertion delay is the late latency of the rising edge at each register
+# and memory clock pin, and skew is its spread. Both are judged within each
+# clock, because registers of unrelated clocks (clk and pclk at the top)
+# exchange no timed path.
 set failures {}
 set lines {}
 set summary {}

@@ -1,22 +1,9 @@
 #!/usr/bin/env python3
 # ============================================================================
-# flat_spef.py : one SPEF of the top with every slice copy stitched in
+# flat_spef.py : top SPEF with every slice copy stitched in
 # ============================================================================
 #
 # python3 checks/flat_spef.py TOP.spef SLICE.spef OUT.spef
-#
-# The timer does not join a slice's SPEF, read under one copy, to the top's
-# SPEF across the slice's pins: a net through a slice pin kept only the
-# part of the level that holds its driver, and its other loads went
-# unannotated (1,669 such drivers on run 20's databases). This script
-# writes the top's nets with the slice's port nets joined in at each copy's
-# pin, and every other net of each copy under the copy's path, so that one
-# read annotates every net of the flat design.
-#
-# Coupling capacitances become capacitances to ground on the net's own
-# node, as the timer treats them without crosstalk analysis. Each part's
-# inner nodes are numbered apart within a joined net, and the slice pin
-# where the parts meet becomes an inner node of it.
 
 import re
 import sys
@@ -120,6 +107,8 @@ def own_node(net_name, pins, node):
     return node in pins or node.startswith(net_name + ':')
 
 
+# Coupling capacitances are grounded on the net's own node, as the timer
+# treats them without crosstalk analysis.
 def ground_caps(net):
     """The net's capacitances, coupling ones grounded on its own node."""
     pins = {conn[1] for conn in net['conn']}
@@ -179,6 +168,11 @@ def main():
             out.write(f'{index} {first} {second} {value:.6g}\n')
         out.write('*END\n\n')
 
+    # Top nets with the slice port nets joined in at each copy's pin. The
+    # timer does not join a slice's SPEF to the top's across the slice pins
+    # by itself, and it left the loads on the far side unannotated (1,669
+    # such drivers on run 20's databases). Each part's inner nodes are
+    # numbered apart, and the slice pin becomes an inner node of the net.
     joined = 0
     used_ports = set()
     for net in top.nets:

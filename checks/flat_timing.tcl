@@ -1,17 +1,17 @@
 # ============================================================================
-# flat_timing.tcl : flat timing of the top and its slices in sta
+# flat_timing.tcl : flat timing of the top and its slices
 # ============================================================================
 
 # FLAT_MODE=func FLAT_CORNER=slow [FLAT_STAGE=7_final] sta -no_init -no_splash -exit checks/flat_timing.tcl
 # One mode and one corner a session: setup at slow, hold at fast.
 
-set mode      $::env(FLAT_MODE)
-set corner    $::env(FLAT_CORNER)
-set stage     [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "7_final"}]
-set top_dir   [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/cpe_top"}]
-set slice_dir [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "build/cpe_slice"}]
+set mode       $::env(FLAT_MODE)
+set corner     $::env(FLAT_CORNER)
+set stage      [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "7_final"}]
+set top_dir    [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/cpe_top"}]
+set slice_dir  [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "build/cpe_slice"}]
 set report_dir [expr {[info exists ::env(FLAT_REPORT_DIR)] ? $::env(FLAT_REPORT_DIR) : "$top_dir/reports"}]
-set report    $report_dir/flat_${mode}_${corner}.rpt
+set report     $report_dir/flat_${mode}_${corner}.rpt
 
 set failures 0
 
@@ -31,9 +31,9 @@ if {$corner ni {slow fast} || $mode ni {func shift}} {
     verdict arguments 0 "mode $mode, corner $corner"
     finish
 }
-set library  [dict get {slow SS fast FF} $corner]
-set side     [dict get {slow max fast min} $corner]
-set check    [dict get {slow setup fast hold} $corner]
+set library [dict get {slow SS fast FF} $corner]
+set side    [dict get {slow max fast min} $corner]
+set check   [dict get {slow setup fast hold} $corner]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -72,7 +72,7 @@ foreach file [concat $liberty($library) $macro_liberty] {
     read_liberty $file
 }
 
-# The slice's netlist stands in for its abstract, so its Liberty is not read
+# The slice's netlist stands in for its abstract, and its Liberty is not read.
 read_verilog $slice_dir/$stage.v
 read_verilog $top_dir/$stage.v
 if {[catch {link_design cpe_top} message]} {
@@ -95,9 +95,8 @@ if {[llength $slices] == 0} {
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# The timer does not join a slice's SPEF, read under one copy, to the
-# top's across the slice's pins, so checks/flat_spef.py writes one SPEF of
-# the whole design with the slices' port nets joined in, and that is read.
+# Read one SPEF of the whole design from checks/flat_spef.py, because the
+# timer does not join a slice's SPEF to the top's across the slice pins.
 set flat_spef $report_dir/flat_${corner}.spef
 if {[catch {exec python3 checks/flat_spef.py $top_dir/$stage.$corner.spef \
                  $slice_dir/$stage.$corner.spef $flat_spef} message]} {
@@ -123,8 +122,8 @@ set ::clock_tree_built [expr {$stage_number >= 5}]
 
 source constraints/cpe_top.$mode.sdc
 
-# The slices' SRAMs take the 10% of their own SDC, on top of the
-# end-of-life factor of the corner.
+# The slice SRAMs take the 10% derate of the slice's own SDC on top of the
+# corner's end-of-life factor.
 set macro_late  [expr {1.10 * ($corner eq "slow" ? 1.06 : 1.0)}]
 set macro_early [expr {0.90 * ($corner eq "fast" ? 0.96 : 1.0)}]
 set sram_cells  [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
@@ -157,8 +156,7 @@ foreach line [split $annotation \n] {
         set section partial
         set partial $count
     } elseif {$section eq "full" && [regexp {^ (\S.*)$} $line -> name]} {
-        # a driver is a cell's output pin, or a top input port, whose net
-        # takes the port's name
+        # output pin or top input port
         set pin  [get_pins -quiet $name]
         set port [expr {[llength $pin] ? "" : [get_ports -quiet $name]}]
         if {[llength $pin]} {
@@ -168,7 +166,7 @@ foreach line [split $annotation \n] {
         } else {
             set net ""
         }
-        # a driver on no net, or on a net without loads, is left out
+        # drivers without loads left out
         if {[llength $pin] + [llength $port] == 0} {
             incr unannotated
         } elseif {$net eq "" || $net eq "NULL"} {
@@ -191,12 +189,11 @@ if {$unannotated < 0 || $partial < 0} {
 # Slack
 # ----------------------------------------------------------------------------
 
-set worst [expr {1e12 * [sta::worst_slack_cmd $side]}]
-set total [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
+set worst     [expr {1e12 * [sta::worst_slack_cmd $side]}]
+set total     [expr {1e12 * [sta::total_negative_slack_cmd $side]}]
 set endpoints [sta::endpoint_violation_count $side]
 
-# Paths that leave a slice, the ones that the slice's views model at the
-# top (tests/views/run.sh compares the two)
+# paths leaving a slice
 set slices [get_cells -quiet * -filter "ref_name == cpe_slice"]
 set slice_ends {}
 if {[llength $slices]} {
@@ -206,8 +203,9 @@ if {[llength $slices]} {
 }
 set slice_worst [expr {[llength $slice_ends] ? [format %.1f [get_property [lindex $slice_ends 0] slack]] : "none"}]
 
-# and paths that end inside a slice, which the views' setup and hold
-# values model; paths that only pass through a slice are left out
+# paths ending inside a slice
+# Paths that only pass through a slice are left out, because the views'
+# setup and hold values model only the paths that end inside it.
 set entry_worst none
 if {[llength $slices]} {
     set prefixes [lmap slice $slices {string cat [get_full_name $slice] /}]
@@ -227,7 +225,7 @@ if {[llength $slices]} {
     }
 }
 
-# derates and uncertainty as applied, for the report's header
+# derates and uncertainty applied
 set applied {}
 set sdc_channel [open constraints/cpe_top.$mode.sdc]
 foreach line [split [read $sdc_channel] \n] {

@@ -4,16 +4,6 @@
 # ============================================================================
 #
 # python3 checks/ir_sum.py TOP SLICE LIMIT REPORT [--slices N]
-#
-# TOP and SLICE are the sign-off output folders of cpe_top and cpe_slice, or
-# their ir folders. LIMIT is the total drop per rail in percent of the
-# supply. The slice count comes from the SLICES parameter of rtl/cpe_top.v
-# unless --slices gives it.
-#
-# The slice's own analysis holds its pins at the ideal supply, and the top's
-# gives the voltage where each slice draws its current, so the two drops add.
-# The top's analysis has one row per slice and rail, a node in the middle of
-# the slice's pin shapes on which the slice's whole current is drawn.
 
 import argparse
 import csv
@@ -121,6 +111,8 @@ def drop(rail, row, volts):
 # Worst rows
 # ----------------------------------------------------------------------------
 
+# The top's analysis has one row per slice and rail, a node in the middle
+# of the slice's pin shapes that draws the slice's whole current.
 def slice_rows(path, rail, count):
     """The top's worst row at each slice."""
     worst = {}
@@ -153,12 +145,15 @@ def slice_worst(path, rail):
 # Sums
 # ----------------------------------------------------------------------------
 
+# The slice's own analysis holds its pins at the ideal supply, and the top's
+# gives the voltage where each slice draws its current, so the drops add.
 def check(top, block, limit, count):
     lines = [f"{'rail':<5} {'slice':<22} {'top mV':>7} {'slice mV':>9} {'sum mV':>7} "
              f"{'sum %':>6} {'limit %':>8}"]
     sums = []
 
-    # The VSS logs give the ground level (0 V), so VSS is rated against the VDD supply.
+    # Rate VSS against the VDD supply, because the VSS logs give the ground
+    # level (0 V) as their supply.
     volts = supply(top, 'VDD')
     slice_volts = supply(block, 'VDD')
     if slice_volts != volts:

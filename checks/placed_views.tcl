@@ -3,8 +3,6 @@
 # ============================================================================
 
 # FLOW_LEVEL=cpe_slice openroad -no_init -no_splash -exit checks/placed_views.tcl
-# Before a level is routed, flat_timing.tcl reads these with FLAT_STAGE=4_place.
-# The wire estimate is the flow's own (the kit's RC at placement).
 
 source flow/common/setup.tcl
 
@@ -12,6 +10,8 @@ set build_dir build/$::env(FLOW_LEVEL)
 
 read_db $build_dir/4_place.odb
 
+# The wire estimate is the flow's own, the kit's RC at placement.
+# flat_timing.tcl reads these files with FLAT_STAGE=4_place.
 write_verilog $build_dir/4_place.v
 estimate_parasitics -placement -spef_file $build_dir/4_place.spef
 

@@ -7,7 +7,7 @@
 
 set database $::env(CHECK_DB)
 
-# specification, section 9
+# start and top row limits
 set slice_start      53.0
 set slice_tolerance  1.0
 set top_row_density  60.0
@@ -57,8 +57,8 @@ set fill_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set size   [expr {[$master getWidth] * double([$master getHeight]) / $um / $um}]
-    # filler cells of the final stage are no logic: a finished database
-    # counts as its routed one does
+    # Leave out the final stage's fillers, so that a finished database
+    # counts as its routed one does.
     if {[string match FILLER* [$master getName]]} {
         incr fill_count
         continue
@@ -87,8 +87,8 @@ if {$row_area <= 0 || $cell_area <= 0} {
 # Slice
 # ----------------------------------------------------------------------------
 
-# The start figure is judged on a floorplan, a database whose name holds
-# 2_floorplan; later stages are reported only.
+# The start figure is judged only on a database whose name holds
+# 2_floorplan. Later stages are reported.
 if {$level eq "cpe_slice"} {
     set utilization [expr {100.0 * ($cell_area + $block_area) / $core_area}]
     if {[string match *2_floorplan* [file tail $database]]} {
@@ -136,7 +136,7 @@ puts [format "      %-18s %.2f%% of the %.1f um2 L, %d slices %.1f um2, cells %.
     l_utilization $utilization $l_area [llength $blocks] $block_area $cell_area]
 puts [format "      %-18s %.2f%% of the bounding core" rectangle [expr {100.0 * ($cell_area + $block_area) / $core_area}]]
 
-# The top's own cells against the rows left to them
+# top cells against their rows
 set density [expr {100.0 * $cell_area / $row_area}]
 verdict row_density [expr {$density <= $top_row_density}] \
     [format "%.2f%% of %.1f um2 of rows, at most %.0f%%" $density $row_area $top_row_density]

@@ -49,8 +49,7 @@ proc finish {} {
     exit [expr {$::failures == 0 ? 0 : 1}]
 }
 
-# Runs a command with the tool's messages sent to a string. Returns the
-# command's error status and the warning and error lines it printed.
+# error status and warning lines of a command
 proc messages_of {script} {
     sta::redirect_string_begin
     set status [catch {uplevel 1 $script} result]
@@ -85,7 +84,7 @@ source build/tech/manifest.tcl
 
 set lefs      [concat [list $tech_lef] $cell_lefs $macro_lefs [list $slice_lef]]
 set libraries [concat $liberty($library) $macro_liberty [list $slice_lib]]
-set missing {}
+set missing   {}
 foreach path [concat $lefs $libraries [list $netlist $sdc]] {
     if {![file readable $path]} {
         lappend missing $path

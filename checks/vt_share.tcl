@@ -3,9 +3,6 @@
 # ============================================================================
 
 # tclsh checks/vt_share.tcl NETLIST LIMIT_PCT REPORT
-#
-# Every instance of a kit cell counts, by the flavour in its name (L, R,
-# SL). Fillers, taps and decaps carry no logic and are left out.
 
 lassign $argv netlist limit report
 
@@ -22,9 +19,11 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 
+# kit cells by threshold flavour
 set counts {L 0 R 0 SL 0}
-set total 0
+set total  0
 foreach {match master flavour} [regexp -all -inline -line {^\s*(\w+)_ASAP7_75t_(L|R|SL)\s+\S} $text] {
+    # fillers, taps and decaps carry no logic
     if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
         continue
     }

@@ -64,9 +64,8 @@ testbench ``tb/cpe_tb.sv`` run with that argument, on the case file that
      - A serial walk delivers the k-th dirty interval k cycles late. A slice
        whose records lie only in later dirty intervals writes its first
        price after 20 to 30 cycles, beyond the bound of section 4.1 of the
-       specification. The same delay
-       breaks the ``reval_cycles`` bound for a book that starts at interval
-       30.
+       specification. The same delay breaks the ``reval_cycles`` bound for a
+       book that starts at interval 30.
      - Pairs reach the pending table as the beats arrive, and each lane
        starts at its first dirty interval that holds records. The latency
        budget (specification, Table 8) then holds whichever interval that
@@ -112,7 +111,7 @@ testbench ``tb/cpe_tb.sv`` run with that argument, on the case file that
        price, or misses an instrument whose touched bit is set with that
        write.
      - Emission starts when both lane FIFOs and the write stage are empty,
-       and the touched bit is set at arbitration.
+       and the touched bit is set in the edge that writes the price.
      - ``+test=emission``, with a single-flow tick on local instrument 0 and
        a tick whose last flow hits the lowest touched instrument
    * - R8
@@ -273,7 +272,7 @@ figure and the run that measured it.
        logic, are not counted by kind.
      - The slice's port budgets are unchanged, so this stays open. The
        added cells are counted by kind (``flow/common/cell_kinds.tcl``,
-       specification Table 29): the slice adds 6,912 hold delay cells and
+       specification Table 29). The slice adds 6,912 hold delay cells and
        326 hold buffers to its 38,385 synthesized cells, and the top adds
        9,014 slew, load and fanout repair buffers and 2,910 hold cells to
        its 18,190 (run 29).
@@ -322,7 +321,8 @@ figure and the run that measured it.
        the spacing was not found. The double width of the planned rule is
        not built, because the kit allows only rectangles (run 11).
      - The clock-layer report, which since run 29 requires the rule on
-       trunk nets and the default rule on leaf nets, as the plan states,
+       trunk nets and the default rule on leaf nets, as section 10 of the
+       specification states,
        and rejects a ruled leaf net of ``tests/cases/clock_trunk_low.tcl``.
        No trunk net of either level carries the rule, 961 at the slice and
        516 at the top (run 29), and no leaf net carries one.
@@ -379,7 +379,7 @@ figure and the run that measured it.
      - Open. Reproducibility is not shown. A clean build of the slice
        gave the same stage reports as ``build/`` up to its clock tree and
        was stopped in routing (run 29). The stages' wall times add up to
-       about 11 hours (README), against about 5 hours aimed at: the
+       about 11 hours (README), against about 5 hours aimed at. The
        slice's detailed routing (2 h 29 min), the top's ECO rounds (3 h
        30 min) and the top's sign-off run take most of it.
      - ``make signoff`` from a clean checkout, not run.

@@ -262,9 +262,8 @@ sign-off's drop analysis feeds it. Table 6 gives the connection and the load.
 The top's drop is counted from the bumps and the slice's from its M6 pins.
 The two add up within the 2.5% per rail of the specification (section 11),
 to 1.956% on VDD at slice 5 and 1.594% on VSS at slice 3
-(``checks/ir_sum.py``, run 29).
-The chip's own drop above the bumps is not part of it. The power and the
-drops are estimates, because the SRAM power is the plan's 4 mW per
+(``checks/ir_sum.py``, run 29). The chip's own drop above the bumps is not part of it. The power and the
+drops are estimates, because the SRAM power is the specification's 4 mW per
 ``fakeram_256x64`` and 2 mW per ``fakeregfile_64x64`` at full rate, and the
 activity comes from a simulation without cell delays.
 
@@ -366,7 +365,8 @@ x 0.912 and nets x 1.05 and x 0.95. A timer that times one corner a session,
 as sign-off does, must read ``constraints/<level>.<mode>.sdc`` instead, with
 the Tcl variable ``SIGNOFF_ROLE`` set to ``slow`` or ``fast``. Those files
 take their port reference from ``at_mean_arrival``, one of the sign-off
-command's SDC procedures, so they are read where that command is installed. No SDC of mode ``shift`` is written from the final database.
+command's SDC procedures, so they are read where that command is
+installed. No SDC of mode ``shift`` is written from the final database.
 
 The clock trunks of both levels still run partly below M5, and neither level
 keeps the clock routing rule (design review, findings C5 and C6), so the

@@ -85,9 +85,9 @@ ignored.
 
 A tick is a sequence of beats that ends with a beat whose last flag is set.
 Each beat moves one knot. A tick may move a knot more than once (section 8)
-and may be a single last beat. The tick stamp that
-the quotes of a tick carry is the stamp of its last beat, and the stamps of
-the other beats are not used.
+and may be a single last beat. The tick stamp that the quotes of a tick
+carry is the stamp of its last beat, and the stamps of the other beats are
+not used.
 
 Every accepted beat is broadcast to the slices at once. The last beat
 commits the tick. Its broadcast carries commit, the committed curve takes the
@@ -112,8 +112,8 @@ previous one.
    ===============================================  ==============================================
 
 The swap wait keeps the next tick's beats out of the slices' pending tables
-until every slice has taken in the committed one. It lasts a few cycles when
-every slice is idle, and as long as the longest remaining stream and
+until every slice has taken in the committed one. It lasts fewer than 16 cycles
+when every slice is idle, and as long as the longest remaining stream and
 emission otherwise.
 
 A last beat that is accepted while a book load is open waits in the ingress
@@ -173,7 +173,7 @@ following hold:
 - the target slice is neither streaming nor emitting a tick, and no commit is
   waiting for it to swap.
 
-``book_ready`` may stay low for a few cycles after these conditions are met.
+``book_ready`` may stay low for up to 8 cycles after these conditions are met.
 
 Records of a session must arrive in non-decreasing interval. The records are
 written to the lane at addresses that count up from zero. A record whose
@@ -198,8 +198,8 @@ The register block is an APB3 slave on ``pclk``. Every access is 32 bits wide
 at a word-aligned byte address. The slave inserts at least one wait state.
 Accesses to ``ID`` and ``RESET_STATUS`` are answered in the ``pclk`` domain.
 Every other access is passed to the ``clk`` domain through a handshake
-synchronizer and is answered when the ``clk`` domain acknowledges it, which
-takes a few cycles of each clock. An access that is answered with
+synchronizer and is answered when the ``clk`` domain acknowledges it, no
+sooner than the fourth ``pclk`` edge of the access. An access that is answered with
 ``apb_pslverr`` high has no effect, and its read data is zero.
 
 6.2 Register map

@@ -24,8 +24,9 @@ that moved. The engine is built in ASAP7 for the long-life grade and runs at
 The design has two levels. ``cpe_slice`` is hardened once and placed
 ``SLICES`` times. ``cpe_top`` holds the curve store, the sequencer, the
 broadcast and quote spines, the book input stage and the APB register block,
-and instantiates the slices. ``SLICES`` is 6. The plan set 8 and allowed 6
-or 7 after the first synthesis, and section 13 gives the counts that chose 6.
+and instantiates the slices. ``SLICES`` is 6. Eight slices were planned, and
+six were accepted after the first synthesis. Section 13 gives the
+counts that chose six.
 
 1.2 Top
 -------
@@ -316,10 +317,12 @@ starts at its first dirty interval with records instead of walking the
 intervals in turn. The edge count is checked by the latency test in
 ``tests/latency/``, which probes the price write strobes of every slice. At
 commit 7af64c7 merged with the pipelined top, it measured 17 edges in every
-slice, two under the budget and the bound.
+slice, two under the budget and the bound, and it measures the same at
+commit f811279.
 
 In the slice RTL the price write follows the slice input register by 12
-edges, one under the 13 of Table 8. The book SRAM read and the record
+edges, one under the 13 of Table 8, so the top's part of the 17 edges is
+5, one under its 6. The book SRAM read and the record
 register take two edges, one more than budgeted. The amount multiply takes
 two, the product register and the FIFO head register, one under its budget.
 The bank read address is registered in the arbitration edge, so the price
@@ -367,14 +370,14 @@ are empty. The same condition ends the stream. The slice control leaves its
 stream state when both lanes raise ``done``, and a lane's ``done`` is the AND
 of three idle terms:
 
-- the interval walk is idle: no dirty interval with records is left
+- The interval walk is idle. No dirty interval with records is left
   (``remaining``), no index lookup is held (``next_valid``), no segment is
   open (``segment_valid``) and no book SRAM read is in flight
-  (``read_valid``),
-- the multiplier pipeline is empty: none of the record, weigh, interpolation
-  and product stages is valid (``record_valid``, ``weigh_valid``,
-  ``interp_valid``, ``product_valid``),
-- the FIFO is empty: its head register is clear (``head_valid``), which it
+  (``read_valid``).
+- The multiplier pipeline is empty. None of the record, weigh,
+  interpolation and product stages is valid (``record_valid``,
+  ``weigh_valid``, ``interp_valid``, ``product_valid``).
+- The FIFO is empty. Its head register is clear (``head_valid``), which it
   never is while another place holds a flow.
 
 Every stage sets its valid in the edge that takes the flow from the stage
@@ -447,7 +450,7 @@ A full revaluation reprices the whole book from zero. It is armed by a write
 to the APB control register. The top then holds ``curve_ready`` low from the
 arm until the walk ends. The walk starts once no beat is left in the curve
 store's registers and every slice has swapped in the last commit that the
-top has sent. The top decides the second condition itself: each commit sets
+top has sent. The top decides the second condition itself. Each commit sets
 one wait bit per slice, and the bit clears only when that slice's
 ``sts_swap`` pulse returns. A commit that still waits in a slice's pending
 table, for example behind an emission held by ``quote_ready`` low, therefore
@@ -566,8 +569,9 @@ so a command that was not yet acknowledged has no effect.
 Table 13 gives the minimum length of each reset at its pin. Each length covers
 the synchronizer, the spine's and the units' reset registers, a clock edge on
 every register behind a clock gate and the synchronizer that reports the
-reset to the other domain, with a ``pclk`` period of margin. The ``rst_n`` length is counted in ``clk``
-periods so that it also holds in mode ``shift``.
+reset to the other domain, with a ``pclk`` period of margin. The ``rst_n``
+length is counted in ``clk`` periods so that it also holds in mode
+``shift``.
 
 .. table:: Table 13. Minimum reset lengths
 
@@ -684,8 +688,9 @@ Slots are used from the inner corner outward, so that the broadcast and quote
 wires to every slice stay as short as the outline allows. The east branch lies
 flush with the east margin, the logic column lies west of its first slice, and
 the west slots pack against the column. With ``SLICES`` = 6 the RTL puts three
-slices in each branch. The west branch then has two columns: slice 2 below the
-spine in the first, slices 0 and 1 below and above it in the second.
+slices in each branch. The west branch then has two columns, with slice 2
+below the spine in the first and slices 0 and 1 below and above it in the
+second.
 
 Three rules set *a*, and the largest binds.
 
@@ -743,8 +748,7 @@ the height rule binds, the first outline was only 1.2% narrower than one
 sized for eight slices of the first floorplan, where the width rule would
 set *a* to 436.32 um ((2 x 0.864 + 6 x 133.704 + 4 x 10.8 + 24) / 2 =
 435.576 um). The built slice's height gives the same *a* by the height
-rule. The west end of
-the die, 135 um wide, holds no slice. A smaller *a* needs a lower spine or a
+rule. The west end of the die, 135 um wide, holds no slice. A smaller *a* needs a lower spine or a
 lower slice, and below a spine of 36.8 um the east rule binds instead.
 
 Utilization is counted over the L, the core without the notch (283,586
@@ -825,11 +829,11 @@ plus the mean of the min and max clock tree path of the slice's Liberty view,
 and that sum is brought to the mean latency of the top's registers. Delay
 stages of BUFx12f are added ahead of the register root where a slice is late,
 and ahead of a slice's tap where it is early, in three passes that measure the
-stage delay from the previous pass. Table 20 gives the figures of the first
+stage delay from the previous pass. Table 19 gives the figures of the first
 tree of the placed top, timed with placement wire estimates against the views
 of a slice with a trial tree of its own. They are estimates.
 
-.. table:: Table 20. Top clock tree at placement, ps
+.. table:: Table 19. Top clock tree at placement, ps
 
    ======================================  ============  ============
    Figure                                  Slow corner   Fast corner
@@ -858,8 +862,8 @@ The book stage's ``received`` registers are clocked later than their
 leaf on purpose. They capture the ``book_data`` ports, whose budget counts
 from the mean clock arrival of the top's registers (752 ps at the slow
 corner on run 27's routed top), while their leaf sees the clock at about
-603 ps there, early derate applied; the paths that they launch leave at
-least 317 ps of setup slack. In the top's tenth ECO round their clock pins
+603 ps there with the early derate applied. The paths that they launch
+leave at least 317 ps of setup slack. In the top's tenth ECO round their clock pins
 move to a BUFx4f fed from their own clock net (run 28).
 
 In its eighth and tenth ECO rounds the top gives a clock net whose far
@@ -870,32 +874,31 @@ the far chain buffer of each region on the root net).
 
 Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
-resistance low over the service life. The plan routes trunk nets with
-double spacing at each layer's own width (rule ``CLOCK_1W2S``), and leaf
-nets with the default rule. As built, neither level keeps it on its
-trunk nets. Read back with the rule, the routed slice's
-clock wires break its spacing at thousands of places (run 26): its
-trunks leave the rule for routing, and its leaf nets, though routed with
-it, do not keep it as read back, for a cause not yet found; the slice's
-ECO therefore takes the rule off its clock nets. The top's clock nets
-are routed without the rule until its delay chains beside the corner are
-spread (run 18). The double width
-of the original clock rule is not built, because the kit allows only
-rectangles on every routing layer, and a double-width wire that joins a
-pin or a via enclosure of single width is not a rectangle (run 11). The
-resistivity of a copper wire rises steeply as its width
-approaches the electron mean free path, through surface and grain-boundary
-scattering, and rises further with temperature (*Performance Analysis of
-Carbon Nanotube Interconnects for VLSI Applications*, section 2.1, and
-*Problems with Scaling Cu Interconnects and Near-term Alleviation with ALD
-Barrier*, the slides on line width and chip temperature). The lower layers are
-the narrowest, and the appliance runs hot for its whole life.
+resistance low over the service life. Trunk nets are meant to be routed
+with double spacing at each layer's own width (rule ``CLOCK_1W2S``), and
+leaf nets with the default rule. As built, neither level keeps the rule on
+its trunk nets. Read back with the rule, the routed slice's clock wires
+break its spacing at thousands of places (run 26). Its trunks leave the
+rule for routing, and its leaf nets, though routed with it, do not keep it
+as read back, for a cause not yet found. The slice's ECO therefore takes
+the rule off its clock nets. The top's clock nets are routed without the
+rule until its delay chains beside the corner are spread (run 18). The
+double width of the original clock rule is not built, because the kit
+allows only rectangles on every routing layer, and a double-width wire that
+joins a pin or a via enclosure of single width is not a rectangle (run 11).
+The resistivity of a copper wire rises steeply as its width approaches the
+electron mean free path, through surface and grain-boundary scattering, and
+rises further with temperature (*Performance Analysis of Carbon Nanotube
+Interconnects for VLSI Applications*, section 2.1, and *Problems with
+Scaling Cu Interconnects and Near-term Alleviation with ALD Barrier*, the
+slides on line width and chip temperature). The lower layers are the
+narrowest, and the appliance runs hot for its whole life.
 
 The layer rule is not met as built at either level (run 29). The global
 router holds a clock net to the clock layers only while no register
 clock pin is on it, and even then leaves guides on M1 to M4 in the gcell
 of each pin for access, within which the detailed router is free. The
-detailed router has one layer range for every net: held to M5 to M7 for
+detailed router has one layer range for every net. Held to M5 to M7 for
 the trunk nets alone, it found no path from M5 to their M1 pins
 (DRT-0255). Meeting the rule needs each trunk pin's via stack built ahead
 of routing.
@@ -927,12 +930,12 @@ and the slices, because each slice draws 94.89 mW at its own sign-off (run
 VDD and 3.55% on VSS (run 26).
 
 The drops of the two levels add, so the static IR-drop limit of 2.5% per rail
-is shared out between them as given in Table 19. Sign-off holds each level
+is shared out between them as given in Table 20. Sign-off holds each level
 to its share, and ``checks/ir_sum.py`` holds the sum at each slice, per
 rail, to 2.5% (run 29: 1.956% on VDD and 1.594% on VSS at worst, on run
 28's results).
 
-.. table:: Table 19. Static IR-drop budget per rail
+.. table:: Table 20. Static IR-drop budget per rail
 
    ==============  ==========
    Level           Share
@@ -1003,7 +1006,7 @@ output. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with
    Quote egress        ``quote_*``   455 ps
    Book load           ``book_*``    410 ps
    APB                 ``apb_*``     4.0 ns
-   Scan, ``clk``       ``scan_*``    Budget of the quote egress
+   Scan, ``clk``       ``scan_*``    320 ps
    chains
    Scan, ``pclk``      ``scan_*``    Half a ``pclk`` period
    chain
@@ -1090,7 +1093,7 @@ for it. The outlines of Tables 15 and 16 stand from the freeze.
 
 After the freeze, each quote merge node was given its own registered select
 for every 16 data bits, because the placed top's worst setup path ran from the
-one select that drove all 80 bits (run 13, section 13.4).
+one select that drove all 80 bits (run 13, section 13.4 of its record).
 
 Table 27 gives the counts of the frozen RTL.
 
@@ -1110,15 +1113,15 @@ The top's placed count includes the buffers that repair added on its
 missed paths.
 
 Table 28 gives the planned size corrected to the built levels, which
-replaces Table 24 as the size that the design is held to: the function of
+replaces Table 24 as the size that the design is held to. The function of
 Tables 25 and 26 stands, and no logic is padded or cut to meet the old
 figure. Table 24 counted the slice's hold buffers and scan in its 26,000
-cells; the slice's routed netlist holds twice that. Its synthesized logic
+cells, and the slice's routed netlist holds twice that. Its synthesized logic
 stands 1.48 times the plan, mostly in the lanes' two 41 x 35 multipliers
-and the price engine with its emit unit (section 13, Table 26), and the
-layout adds 13,206 cells to it: hold buffers on the SRAM inputs, which
-need the hold of Table 11 at every corner, the clock tree, and the
-buffers of slew and timing repair. The top's own logic grows from 18,190
+and the price engine with its emit unit (section 13, Table 26). The layout
+adds 13,206 cells to it in hold buffers on the SRAM inputs, which need the
+hold of Table 11 at every corner, in the clock tree, and in the buffers of
+slew and timing repair. The top's own logic grows from 18,190
 synthesized cells to 30,856 routed, by its clock tree, its hold buffers
 on scan hops and ports, and the repeaters of the spine and the long scan
 hops. Table 29 splits the cells by kind.

@@ -183,9 +183,9 @@ class Engine:
                 self.deltas[neighbour] = self.working[neighbour] - self._base(neighbour)
         self.dirty |= marked_intervals(knot)
 
-    # the top walks every knot against zero before the full tick, after
-    # every committed tick has been swapped in, so no walk value lands in a
-    # committed tick's table
+    # The top walks every knot against zero before the full tick, after
+    # every committed tick has been swapped in. No walk value can then land
+    # in a committed tick's table.
     def arm_full(self):
         self.full = True
         for knot in range(KNOTS):

@@ -44,8 +44,7 @@ module cpe_tb;
     localparam int ERROR_LIMIT      = 20;
     localparam int REVAL_LIMIT      = 1072;
 
-    // "A few cycles": book_ready low in a session with every slice idle,
-    // and the swap wait after a last beat that finds every slice idle
+    // book stall and swap wait with every slice idle
     localparam int BOOK_STALL_LIMIT = 8;
     localparam int SWAP_WAIT_LIMIT  = 16;
 

@@ -3,10 +3,8 @@
 # check_floorplan.sh : floorplan and scan check of a placed level
 # ============================================================================
 
-# tests/check_floorplan.sh LEVEL          checks build/LEVEL/4_place.odb
-# tests/check_floorplan.sh cpe_slice --bad
-#     faults a copy of the placed slice, which the check must reject item
-#     by item
+# tests/check_floorplan.sh LEVEL             checks build/LEVEL/4_place.odb
+# tests/check_floorplan.sh cpe_slice --bad   checks a faulted copy
 
 set -u
 cd "$(dirname "$0")/.."

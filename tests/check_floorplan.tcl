@@ -2,9 +2,7 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
 
-# Run from the repository root:
-#   CHECK_LEVEL=cpe_slice [CHECK_DB=file.odb] openroad -no_init -no_splash -exit tests/check_floorplan.tcl
-# Prints one line per item and exits with 1 when any item fails.
+# CHECK_LEVEL=cpe_slice [CHECK_DB=file.odb] openroad -no_init -no_splash -exit tests/check_floorplan.tcl
 
 set level    $::env(CHECK_LEVEL)
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$level/4_place.odb"}]
@@ -46,15 +44,15 @@ set die_y1 [microns [$die yMax]]
 set core   [$block getCoreArea]
 
 # ----------------------------------------------------------------------------
-# Targets of the specification
+# Targets
 # ----------------------------------------------------------------------------
 
-set slice_utilization  53.0
-set slice_aspect       1.3
-set channel_limit      12.0
-set spine_minimum      40.0
-set chain_limit        700
-set halo               1.0
+set slice_utilization        53.0
+set slice_aspect             1.3
+set channel_limit            12.0
+set spine_minimum            40.0
+set chain_limit              700
+set halo                     1.0
 set placed_utilization_limit 65.0
 
 # routing layers from the sign-off limits
@@ -247,7 +245,7 @@ foreach flop $scan_flops {
 verdict scan_inputs [expr {$open_inputs == 0}] "$open_inputs SI or SE pins unconnected"
 
 # Chains are traced back from scan_out[i] through buffers, inverters and
-# lockup latches, because a flop's output net also feeds its logic
+# lockup latches, because a flop's output net also feeds its logic.
 proc chain_length {end_net} {
     set length 0
     set net    $end_net
@@ -375,9 +373,10 @@ if {$level eq "cpe_slice"} {
     }
     verdict supply_pins [expr {[llength $supply_pins] == 0}] "VDD and VSS on M6 [lrange $supply_pins 0 2]"
 
-    # Book SRAMs: lane 0 west and mirrored so that its pins face east, lane
-    # 1 east and unturned; price banks between them near the pin edge, pins
-    # toward the engine.
+    # macro orientation and order
+    # Lane 0's book SRAMs are placed west and mirrored so that their pins
+    # face east, and lane 1's are placed east unturned. The price banks lie
+    # between them near the pin edge, with their pins toward the engine.
     set wrong {}
     set book_top 0.0
     set bank_bottom $die_y1
@@ -418,7 +417,7 @@ if {$level eq "cpe_top"} {
     verdict outline [expr {abs($die_x1 - 2 * $side) < 0.01}] \
         [format "%.2f x %.2f um" $die_x1 $die_y1]
 
-    # Notch closed on every layer and to placement, nothing placed in it
+    # notch closed and empty
     set closed {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -451,7 +450,9 @@ if {$level eq "cpe_top"} {
     verdict notch [expr {[llength $open_layers] == 0 && $blocked && [llength $inside] == 0}] \
         "open layers {$open_layers}, placement blockage $blocked, [llength $inside] instances inside"
 
-    # Slices: below the spine unturned, above it MX, pins toward the spine
+    # slice orientation
+    # Slices below the spine are unturned and those above it are mirrored
+    # (MX), so that every slice has its pins toward the spine.
     set wrong {}
     set rows {}
     set slice_height 0.0
@@ -470,7 +471,8 @@ if {$level eq "cpe_top"} {
     verdict outline_height [expr {$side >= 2 * $slice_height + $spine_minimum}] \
         [format "side %.1f um, two slices and the spine %.1f um" $side [expr {2 * $slice_height + $spine_minimum}]]
 
-    # Plain channels between neighbours in a row; the column is no channel
+    # plain channels in a row
+    # The logic column between two slices is not a channel.
     set widest 0.0
     dict for {y spans} $rows {
         set spans [lsort -real -index 0 $spans]
@@ -483,8 +485,9 @@ if {$level eq "cpe_top"} {
     }
     verdict channels [expr {$widest <= $channel_limit}] [format "widest %.2f um" $widest]
 
-    # Port sides: the column lies between the lower slices beside the
-    # corner, the spine between the lower slices and the notch
+    # port sides
+    # The column lies between the lower slices beside the corner, and the
+    # spine lies between the lower slices and the notch.
     set column_x0 0.0
     set column_x1 $die_x1
     set spine_y0  $half

@@ -1,7 +1,7 @@
 #!/bin/bash
-# =============================================================================
+# ============================================================================
 # ci.sh : landing checks, one line of verdict per step
-# =============================================================================
+# ============================================================================
 
 set -u
 cd "$(dirname "$0")/.."
@@ -10,7 +10,7 @@ THREADS=${THREADS:-8}
 LOGS=build/ci
 mkdir -p "$LOGS"
 
-# run one step, log it, and append its verdict line to the group's results
+# logged step with verdict
 step() {
     local name=$1
     shift
@@ -23,7 +23,7 @@ step() {
     fi
 }
 
-# a signoff run passes on PARTIAL or PASS with no failed item
+# signoff PASS or PARTIAL
 signoff_step() {
     local log=$1
     shift
@@ -47,37 +47,37 @@ docs() {
 
 # lock, design, bench, mutants and coverage
 function_group() {
-    step top_function      signoff_step "$LOGS/top_function" signoff/cpe_top.toml -j "$THREADS" \
-                               --only lock,design,bench,mutants,coverage --out "$LOGS/signoff_top_function"
-    step slice_function    signoff_step "$LOGS/slice_function" signoff/cpe_slice.toml -j "$THREADS" \
-                               --only lock,design,bench,coverage --out "$LOGS/signoff_slice_function"
+    step top_function         signoff_step "$LOGS/top_function" signoff/cpe_top.toml -j "$THREADS" \
+                              --only lock,design,bench,mutants,coverage --out "$LOGS/signoff_top_function"
+    step slice_function       signoff_step "$LOGS/slice_function" signoff/cpe_slice.toml -j "$THREADS" \
+                              --only lock,design,bench,coverage --out "$LOGS/signoff_slice_function"
 }
 
 # slice through placement, with the checks that read it
 flow_group() {
-    step tech_views        make tech check-tech
-    step slice_place       make place LEVEL=cpe_slice THREADS="$THREADS"
-    step slice_floorplan   tests/check_floorplan.sh cpe_slice
-    step slice_floorplan_bad tests/check_floorplan.sh cpe_slice --bad
-    step slice_scan        env THREADS="$THREADS" tests/scan/run.sh cpe_slice
-    step slice_early       signoff_step "$LOGS/slice_early" signoff/cpe_slice.toml -j "$THREADS" \
-                               --early build/cpe_slice/4_place.odb --out "$LOGS/signoff_slice_early"
+    step tech_views           make tech check-tech
+    step slice_place          make place LEVEL=cpe_slice THREADS="$THREADS"
+    step slice_floorplan      tests/check_floorplan.sh cpe_slice
+    step slice_floorplan_bad  tests/check_floorplan.sh cpe_slice --bad
+    step slice_scan           env THREADS="$THREADS" tests/scan/run.sh cpe_slice
+    step slice_early          signoff_step "$LOGS/slice_early" signoff/cpe_slice.toml -j "$THREADS" \
+                              --early build/cpe_slice/4_place.odb --out "$LOGS/signoff_slice_early"
 }
 
 # documents, own simulations, technology checks and the top's netlist
 other_group() {
-    step documents         docs
-    step latency           tests/latency/run.sh
-    step four_state        tests/fourstate/run.sh
-    step tech_views_bad    make check-tech-bad
-    step view_arcs         tests/views/arcs.sh
-    step view_arcs_bad     tests/views/arcs.sh --bad
-    step top_synth         make synth LEVEL=cpe_top THREADS=2
-    step top_early         signoff_step "$LOGS/top_early" signoff/cpe_top.toml -j 2 \
-                               --early build/cpe_top/1_synth.v --out "$LOGS/signoff_top_early"
+    step documents            docs
+    step latency              tests/latency/run.sh
+    step four_state           tests/fourstate/run.sh
+    step tech_views_bad       make check-tech-bad
+    step view_arcs            tests/views/arcs.sh
+    step view_arcs_bad        tests/views/arcs.sh --bad
+    step top_synth            make synth LEVEL=cpe_top THREADS=2
+    step top_early            signoff_step "$LOGS/top_early" signoff/cpe_top.toml -j 2 \
+                              --early build/cpe_top/1_synth.v --out "$LOGS/signoff_top_early"
 }
 
-# The technology views are made once, before the groups read them
+# technology views, made once
 RESULTS=$LOGS/tech.results
 : >"$RESULTS"
 step tech_setup make tech

@@ -18,8 +18,10 @@ LAST_SLICE = SLICES - 1
 CASE_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
 # ----------------------------------------------------------------------------
-# Bench operations, one 128-bit word each: op[127:120] a[119:96] b[95:64] data[63:0]
+# Bench operations
 # ----------------------------------------------------------------------------
+
+# one 128-bit word each, op[127:120] a[119:96] b[95:64] data[63:0]
 
 OP_END         = 0x00
 OP_CURVE       = 0x01
@@ -586,8 +588,9 @@ def case_jitter():
         program.send_tick(moves)
     program.wait_quotes()
 
-    # right knot of the flow rises one LSB a tick, its left knot still;
-    # each tick moves the price by 32 units exactly
+    # right knot one LSB up a tick
+    # The left knot stays still, and each tick moves the price by exactly
+    # 32 units.
     program.step()
     right = DRIFT_INTERVAL + 1
     for tick in range(DRIFT_TICKS):
@@ -699,9 +702,10 @@ def case_reload():
     program.send_tick(random_moves(generator, curve, [7, 8, 9]))
     program.wait_quotes()
 
-    # full revaluation N+1 committed behind the held emission of tick N,
-    # then a load of that slice: no record is taken until the slice has
-    # emitted N+1, which is priced on the old book
+    # load behind a held full revaluation
+    # Full revaluation N+1 is committed behind the held emission of tick N
+    # and followed by a load of that slice. No record may be taken until
+    # the slice has emitted N+1, which is priced on the old book.
     program.step()
     program.wait_quotes()
     program.quote_ready(READY_LOW)
@@ -774,8 +778,9 @@ def case_emission():
     program.wait_quotes()
     program.quote_ready(READY_HIGH)
 
-    # two flows of one instrument in intervals 3 and 20 of one lane, the
-    # other lane empty: one quote a tick, after the second flow
+    # one instrument in intervals 3 and 20
+    # Both flows are in one lane and the other lane is empty. One quote is
+    # expected a tick, after the second flow.
     program.step()
     program.load(3, 0, [Record(7, 3,  0x2000, 5000000),
                         Record(7, 20, 0xC000, -3000001)])
@@ -1084,7 +1089,7 @@ def case_reset_apb():
     program.full_reval(curve)
     program.wait_quotes()
 
-    # presetn alone: clk traffic goes on untouched
+    # presetn alone, clk traffic untouched
     for delay in (0, 40, 170):
         program.step()
         busy_traffic(program, generator, curve, 3)
@@ -1255,16 +1260,17 @@ def case_slice_ports():
         program.beat(knot, deltas, tick, commit=(knot == KNOTS - 1), full=True)
     program.wait_quotes()
 
-    # one beat per tick, each of its three deltas different and nonzero,
-    # so every pending entry is written as left, own and right knot alone;
-    # the fields of knots -1 and 32 are ignored
+    # one beat per tick
+    # Each beat's three deltas are different and nonzero, so every pending
+    # entry is written as left, own and right knot alone. The fields of
+    # knots -1 and 32 are ignored.
     program.step()
     for knot in range(KNOTS):
         tick += 1
         program.beat(knot, [random_delta(generator) for _ in range(3)], tick, commit=True)
     program.wait_quotes()
 
-    # neighbouring beats in consecutive cycles: the later write wins
+    # neighbouring beats, later write wins
     program.step()
     program.quote_ready(40)
     for knots in ([7, 8, 6], [6, 7], [8, 7], [31, 30], [1, 0]):

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # CASE_DB=DB CASE_OUT=OUT openroad -no_init -no_splash -exit tests/cases/cell_kinds_stray.tcl
-# The buffer's name, spare_buffer, is one that no flow step gives, so
-# flow/common/cell_kinds.tcl must reject the database.
+# flow/common/cell_kinds.tcl must reject the result, because no flow step
+# gives a buffer the name spare_buffer.
 
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]

@@ -2,10 +2,8 @@
 # clock_tree_skewed.tcl : finished level with one register clocked late
 # ============================================================================
 
-# openroad -exit tests/cases/clock_tree_skewed.tcl, with CASE_DB (finished
-# database) and CASE_OUT (database to write). Six buffers are put in front
-# of one register's clock pin, which delays it by far more than the skew
-# limit, so checks/clock_tree.tcl must reject it and name that register.
+# CASE_DB=DB CASE_OUT=OUT openroad -exit tests/cases/clock_tree_skewed.tcl
+# checks/clock_tree.tcl must reject the result and name the register.
 
 source build/tech/manifest.tcl
 foreach library [concat $liberty(SS) $macro_liberty] {
@@ -28,6 +26,7 @@ set clock_pin [$register findITerm CLK]
 set net       [$clock_pin getNet]
 set master    [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
+# Six buffers delay the clock by far more than the skew limit.
 for {set stage 0} {$stage < 6} {incr stage} {
     set buffer   [odb::dbInst_create $block $master skewed_buffer_$stage]
     set next_net [odb::dbNet_create $block skewed_net_$stage]

@@ -2,18 +2,16 @@
 # clock_trunk_low.tcl : routed level with one clock trunk wire on M3
 # ============================================================================
 
-# openroad -exit tests/cases/clock_trunk_low.tcl, with CASE_DB (routed
-# database) and CASE_OUT (database to write). The first trunk net below
-# the clock port gets a 10 um M3 wire in the middle of its box, far from
-# its pins, and the clock net of the first scan flop a non-default rule,
-# both of which checks/clock_layers.tcl must reject.
+# CASE_DB=DB CASE_OUT=OUT openroad -exit tests/cases/clock_trunk_low.tcl
+# checks/clock_layers.tcl must reject both faults.
 
 read_db $::env(CASE_DB)
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 
+# first trunk net below clk
 set port_net [[$block findBTerm clk] getNet]
-set trunk ""
+set trunk    ""
 foreach iterm [$port_net getITerms] {
     foreach term [[$iterm getInst] getITerms] {
         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
@@ -25,9 +23,10 @@ if {$trunk eq "" || [$trunk getWire] eq "NULL"} {
     error "clock_trunk_low: no routed trunk net below clk"
 }
 
-set box [[[lindex [$trunk getITerms] 0] getInst] getBBox]
-set x [expr {([$box xMin] + [$box xMax]) / 2}]
-set y [expr {([$box yMin] + [$box yMax]) / 2}]
+# 10 um M3 wire in the middle of the box, far from the net's pins
+set box    [[[lindex [$trunk getITerms] 0] getInst] getBBox]
+set x      [expr {([$box xMin] + [$box xMax]) / 2}]
+set y      [expr {([$box yMin] + [$box yMax]) / 2}]
 set length [expr {10 * [$block getDbUnitsPerMicron]}]
 
 set encoder [odb::dbWireEncoder]
@@ -40,7 +39,7 @@ $encoder end
 puts "clock_trunk_low: M3 wire added to [$trunk getName] at ($x, $y)"
 puts "clock_trunk_low_net [$trunk getName]"
 
-# leaf net with a rule
+# rule on the first scan flop's clock net
 set rules [$block getNonDefaultRules]
 if {[llength $rules] == 0} {
     error "clock_trunk_low: no non-default rule in the block"

@@ -4,9 +4,7 @@
 # ============================================================================
 
 # tests/cases/flat_timing_bad.sh SLICE_DIR STAGE OUT_DIR
-# Writes OUT_DIR/STAGE.v and OUT_DIR/STAGE.{slow,fast}.spef, the slice's
-# own with the first 100 nets left out of the SPEF, so that
-# checks/flat_timing.tcl must fail its annotation item.
+# checks/flat_timing.tcl must fail its annotation item on these views.
 
 set -eu
 slice_dir=$1
@@ -15,6 +13,7 @@ out_dir=$3
 
 mkdir -p "$out_dir"
 ln -sf "$(realpath "$slice_dir/$stage.v")" "$out_dir/$stage.v"
+# first 100 nets out of each SPEF
 for corner in slow fast; do
     awk '/^\*D_NET/ { count++; dropping = (count <= 100) }
          !dropping  { print }

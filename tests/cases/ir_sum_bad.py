@@ -4,21 +4,8 @@
 # ============================================================================
 #
 # python3 tests/cases/ir_sum_bad.py TOP_IR SLICE_IR OUT_DIR
-#
-# Writes one case per folder, OUT_DIR/CASE/top and OUT_DIR/CASE/slice, each
-# file either changed or linked to its source. checks/ir_sum.py must fail
-# on every case with the message given here.
-#
-#   slice_drop      slice's lowest VDD voltage 4 mV lower      over 2.5%
-#   no_slice_rows   top's VDD file without the slice rows      no gen_slice[N].u_slice rows
-#   missing_slice   top's VSS file without gen_slice[5]        no row of gen_slice[5].u_slice
-#   supply_line     slice's VSS log without its supply line    no "Supply voltage" line
-#   unparsed_line   slice's VSS file with one row cut short    not understood
-#   missing_column  slice's VDD file without a Voltage column  no Voltage column
-#   missing_file    top without its VSS voltage file           is missing
-#
-# With run 28's results the 4 mV takes the VDD sums at slices 0, 2 and 5
-# over 2.5% (10.86 mV at the top, 2.84 mV in the slice at slice 5).
+# checks/ir_sum.py must fail on every case, with the message named beside
+# the case below.
 
 import os
 import re
@@ -28,6 +15,8 @@ FILES = ('VDD.log', 'VSS.log', 'VDD.voltage.csv', 'VSS.voltage.csv')
 SLICE_ROW = re.compile(r'gen_slice\\\[(\d+)\\\]\.u_slice,')
 
 
+# Each case has a folder with top/ and slice/, each file either changed or
+# linked to its source.
 def copy_case(out_dir, name, top, block):
     """Links every input file into OUT_DIR/NAME and returns its folders."""
     folders = {}
@@ -71,7 +60,10 @@ def main():
         sys.exit('usage: ir_sum_bad.py TOP_IR SLICE_IR OUT_DIR')
     top, block, out_dir = sys.argv[1:]
 
-    # slice_drop
+    # slice_drop, over 2.5%
+    # The slice's lowest VDD voltage is 4 mV lower. With run 28's results
+    # this takes the VDD sums at slices 0, 2 and 5 over 2.5% (10.86 mV at
+    # the top, 2.84 mV in the slice at slice 5).
     folders = copy_case(out_dir, 'slice_drop', top, block)
     number, voltage = lowest_row(os.path.join(block, 'VDD.voltage.csv'))
 
@@ -82,34 +74,34 @@ def main():
         return f'{head},{voltage - 0.004:.6f}\n'
     rewrite(folders['slice'], 'VDD.voltage.csv', block, lower)
 
-    # no_slice_rows
+    # no_slice_rows, no gen_slice[N].u_slice rows
     folders = copy_case(out_dir, 'no_slice_rows', top, block)
     rewrite(folders['top'], 'VDD.voltage.csv', top,
             lambda line_number, line: None if SLICE_ROW.match(line) else line)
 
-    # missing_slice
+    # missing_slice, no row of gen_slice[5].u_slice
     def without_last(line_number, line):
         match = SLICE_ROW.match(line)
         return None if match and match.group(1) == '5' else line
     folders = copy_case(out_dir, 'missing_slice', top, block)
     rewrite(folders['top'], 'VSS.voltage.csv', top, without_last)
 
-    # supply_line
+    # supply_line, no "Supply voltage" line
     folders = copy_case(out_dir, 'supply_line', top, block)
     rewrite(folders['slice'], 'VSS.log', block,
             lambda line_number, line: None if line.startswith('Supply voltage') else line)
 
-    # unparsed_line
+    # unparsed_line, not understood
     folders = copy_case(out_dir, 'unparsed_line', top, block)
     rewrite(folders['slice'], 'VSS.voltage.csv', block,
             lambda line_number, line: ','.join(line.split(',')[:3]) + '\n' if line_number == 1000 else line)
 
-    # missing_column
+    # missing_column, no Voltage column
     folders = copy_case(out_dir, 'missing_column', top, block)
     rewrite(folders['slice'], 'VDD.voltage.csv', block,
             lambda line_number, line: line.replace(',Voltage', ',Volts') if line_number == 1 else line)
 
-    # missing_file
+    # missing_file, is missing
     folders = copy_case(out_dir, 'missing_file', top, block)
     os.remove(os.path.join(folders['top'], 'VSS.voltage.csv'))
 

@@ -1,4 +1,7 @@
+# ============================================================================
 # parallel_arcs.lef : outline and pins of the two-arc block
+# ============================================================================
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

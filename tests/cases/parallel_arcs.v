@@ -1,4 +1,7 @@
+// ============================================================================
 // parallel_arcs.v : one block between two capture registers
+// ============================================================================
+
 module parallel_top (
   input  wire clk,
   input  wire in,

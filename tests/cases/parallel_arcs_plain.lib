@@ -1,23 +1,26 @@
-/* parallel_arcs_plain.lib : two unmarked arcs per output, merged on read */
+/* ============================================================================
+   parallel_arcs_plain.lib : two unmarked arcs per output, merged on read
+   ============================================================================ */
+
 library (parallel_arcs) {
-  delay_model               : table_lookup;
-  time_unit                 : "1ps";
-  voltage_unit              : "1v";
-  current_unit              : "1mA";
-  pulling_resistance_unit   : "1kohm";
-  leakage_power_unit        : "1pW";
+  delay_model                   : table_lookup;
+  time_unit                     : "1ps";
+  voltage_unit                  : "1v";
+  current_unit                  : "1mA";
+  pulling_resistance_unit       : "1kohm";
+  leakage_power_unit            : "1pW";
   capacitive_load_unit (1,fF);
-  input_threshold_pct_rise  : 50;
-  input_threshold_pct_fall  : 50;
-  output_threshold_pct_rise : 50;
-  output_threshold_pct_fall : 50;
+  input_threshold_pct_rise      : 50;
+  input_threshold_pct_fall      : 50;
+  output_threshold_pct_rise     : 50;
+  output_threshold_pct_fall     : 50;
   slew_lower_threshold_pct_rise : 10;
   slew_lower_threshold_pct_fall : 10;
   slew_upper_threshold_pct_rise : 90;
   slew_upper_threshold_pct_fall : 90;
-  nom_process               : 1.0;
-  nom_temperature           : 0.0;
-  nom_voltage               : 0.77;
+  nom_process                   : 1.0;
+  nom_temperature               : 0.0;
+  nom_voltage                   : 0.77;
   lu_table_template (load) {
     variable_1 : total_output_net_capacitance;
     index_1 ("1.0, 100.0");

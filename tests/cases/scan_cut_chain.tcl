@@ -2,9 +2,8 @@
 # scan_cut_chain.tcl : placed slice netlist with one scan chain cut
 # ============================================================================
 
-# Run by tests/scan/run.sh cpe_slice --bad. The flop in the middle of one
-# chain takes its scan input from a tie cell, so the shift run must fail
-# on that chain alone.
+# Run by tests/scan/run.sh cpe_slice --bad, whose shift run must fail on
+# this chain alone.
 
 source flow/common/scan_check.tcl
 
@@ -17,6 +16,8 @@ lassign [scan_trace $chain] status order
 if {$status ne "ok"} {
     error "scan_cut_chain: chain $chain is $status before the cut"
 }
+
+# middle flop's scan input tied low
 set flop [lindex $order [expr {[llength $order] / 2}]]
 
 set tie_net [odb::dbNet_create $block scan_cut_low]

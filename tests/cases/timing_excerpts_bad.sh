@@ -4,13 +4,6 @@
 # ============================================================================
 
 # tests/cases/timing_excerpts_bad.sh OUT_DIR
-#
-# Copies the slice's setup and hold reports and effective.sdc files from
-# SIGNOFF_ROOT (build/signoff by default) into two sign-off folders under
-# OUT_DIR, with cpe_top linked to the real one. The first copy loses the
-# first slack line of func/SS/setup.rpt, the second the set_timing_derate
-# lines of shift/FF/effective.sdc. flow/common/timing_excerpts.py must fail
-# on each, name the damaged file and write no output.
 
 set -u
 out_dir=$1
@@ -20,7 +13,7 @@ test -d "$source" || { echo "timing_excerpts_bad: $source is missing"; exit 1; }
 test -d "$signoff_root/cpe_top" || { echo "timing_excerpts_bad: $signoff_root/cpe_top is missing"; exit 1; }
 rm -rf "$out_dir/slack" "$out_dir/derate"
 
-# clean copies
+# clean copies, cpe_top linked to the real one
 for case in slack derate; do
     for folder in func/SS func/FF shift/SS shift/FF; do
         mkdir -p "$out_dir/$case/cpe_slice/timing/$folder"
@@ -41,7 +34,8 @@ damaged_derate=$out_dir/derate/cpe_slice/timing/shift/FF/effective.sdc
 grep -v '^set_timing_derate' "$source/shift/FF/effective.sdc" > "$damaged_derate"
 cmp -s "$source/shift/FF/effective.sdc" "$damaged_derate" && { echo "timing_excerpts_bad: no derate line in $source/shift/FF/effective.sdc"; exit 1; }
 
-# each run must fail on its damaged file
+# Each run of flow/common/timing_excerpts.py must fail, name the damaged
+# file and write no output.
 status=0
 for case in slack derate; do
     eval damaged=\$damaged_$case

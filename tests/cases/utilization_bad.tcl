@@ -3,8 +3,8 @@
 # ============================================================================
 
 # FAULT_SOURCE=DB FAULT_DB=OUT openroad -no_init -no_splash -exit tests/cases/utilization_bad.tcl
-# On a slice floorplan, checks/utilization.tcl must fail start; on the
-# top, notch and row_density.
+# checks/utilization.tcl must fail start on a slice floorplan, and notch
+# and row_density on the top.
 
 read_db $::env(FAULT_SOURCE)
 

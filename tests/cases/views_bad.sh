@@ -4,14 +4,8 @@
 # ============================================================================
 
 # tests/cases/views_bad.sh OUT_DIR
-#
-# Writes two faulted copies of the build's views. OUT_DIR/fast/ holds the
-# fast view without the timing groups that sdf_cond marks (the earliest
-# arcs), and OUT_DIR/slow/ the slow view with each input's setup and hold
-# tables put back to the underated value of write_timing_model, which the
-# abstract stage's report lists. tests/views/run.sh must fail its hold
-# check out of the slices on the first and its setup check into the
-# slices on the second.
+# tests/views/run.sh must fail its hold check out of the slices on the fast
+# copy and its setup check into the slices on the slow copy.
 
 set -u
 out_dir=$1
@@ -23,7 +17,7 @@ for file in "$fast_view" "$slow_view" "$slow_report"; do
 done
 mkdir -p "$out_dir/fast" "$out_dir/slow"
 
-# earliest arcs out
+# fast view without earliest arcs
 awk '
     /^      timing\(\) \{$/ { group = $0 "\n"; inside = 1; marked = 0; next }
     inside {
@@ -36,7 +30,9 @@ awk '
 ' "$fast_view" > "$out_dir/fast/cpe_slice.fast.lib"
 cmp -s "$fast_view" "$out_dir/fast/cpe_slice.fast.lib" && { echo "views_bad: $fast_view has no earliest arcs"; exit 1; }
 
-# underated setup and hold values
+# slow view with underated setup and hold
+# The underated values of write_timing_model are taken from the abstract
+# stage's report.
 awk '
     FNR == NR { if (FNR > 1) underated[$1 " " $2 " " $3] = $4; next }
     match($0, /^    pin\("[^"]+"\)/) { pin = substr($0, 10, RLENGTH - 11) }

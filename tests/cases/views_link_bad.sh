@@ -4,10 +4,8 @@
 # ============================================================================
 
 # tests/cases/views_link_bad.sh OUT_DIR
-# Writes OUT_DIR/cpe_slice.slow.lib without the slice's pin bc_commit and
-# OUT_DIR/7_final.sdc with an input delay on curve_data[64], a port that
-# the top does not have. checks/views_link.tcl must fail its pins item on
-# the first and its sdc item on the second, naming the fault.
+# checks/views_link.tcl must fail its pins item on the Liberty copy and its
+# sdc item on the SDC copy, naming the fault.
 
 set -u
 out_dir=$1

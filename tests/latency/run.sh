@@ -1,6 +1,6 @@
 #!/bin/sh
 # ============================================================================
-# run.sh : build and run the latency test against the RTL
+# run.sh : latency test against the RTL
 # ============================================================================
 
 set -e

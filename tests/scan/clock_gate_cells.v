@@ -1,5 +1,5 @@
 // ============================================================================
-// clock_gate_cells.v : models of the kit's ICG cells for the scan run
+// clock_gate_cells.v : kit ICG cell models for the scan run
 // ============================================================================
 
 // Liberty gives these cells as integrated clock gates, which read_liberty

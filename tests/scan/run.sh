@@ -4,14 +4,7 @@
 # ============================================================================
 
 # tests/scan/run.sh LEVEL [NETLIST]
-#     shifts through every chain of LEVEL. NETLIST defaults to
-#     build/LEVEL/7_final.v, else to a netlist written from 5_cts.odb or
-#     4_place.odb.
-#     At the top the slices' chains run through their own netlists.
-#     The same bench must then reject an expected length one flop too long.
 # tests/scan/run.sh cpe_slice --bad
-#     a placed slice with one chain cut must fail the run, and a database
-#     with one fault per chain rule must fail scan_check.tcl on each rule
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -33,8 +26,7 @@ mkdir -p "$work"
 # Netlists and chain lengths
 # ----------------------------------------------------------------------------
 
-# the final netlist, else one written from the clock tree or the placed
-# database, whichever is there, the tree first
+# final, clock tree or placed netlist
 level_netlist() {
     local name=$1
     local stage=""
@@ -60,8 +52,9 @@ level_netlist() {
     echo "$output"
 }
 
-# "chain length" lines of a chain report; a pass-through chain takes the
-# length of the slice chain that it reaches
+# "chain length" lines of a chain report
+# A pass-through chain at the top takes the length of the slice chain that
+# it reaches, since the slices' chains run through their own netlists.
 chain_lengths() {
     local report=$1
     local slice_report=$2
@@ -117,8 +110,8 @@ ports=$(grep -c '^[0-9]' "$report")
 # Cell models
 # ----------------------------------------------------------------------------
 
-# Functional models of the kit's cells from its typical Liberty; the clock
-# gates come from clock_gate_cells.v and the SRAMs from rtl/macros.
+# Take the cell models from the kit's typical Liberty. Its clock gates are
+# left out by read_liberty and come from clock_gate_cells.v.
 models=build/scan/cells.v
 if [ ! -f "$models" ]; then
     mkdir -p build/scan
@@ -133,7 +126,7 @@ fi
 # Shift run
 # ----------------------------------------------------------------------------
 
-# build_bench LABEL NETLIST: compiles the bench on NETLIST into LABEL/
+# bench build on one netlist
 build_bench() {
     local label=$1
     local dut_netlist=$2
@@ -157,7 +150,7 @@ build_bench() {
         || { tail -n 20 "$folder/build.log"; echo "scan: verilator failed on $dut_netlist"; return 1; }
 }
 
-# run_bench LABEL LENGTHS: runs it, leaves LABEL/run.log, passes on SCAN PASS
+# bench run against chain lengths
 run_bench() {
     local folder=$work/$1
     "$folder/obj/scan_shift" +lengths="$2" > "$folder/run.log" 2>&1
@@ -170,7 +163,7 @@ if [ "$argument" != "--bad" ]; then
     build_bench shift "$netlist" || exit 1
     run_bench shift "$work/lengths.txt" || { echo "scan: $((SECONDS - start)) s"; exit 1; }
 
-    # the bench must reject an expected length one flop too long
+    # length one flop too long
     awk 'NR == 1 { $2 = $2 + 1 } { print }' "$work/lengths.txt" > "$work/lengths_long.txt"
     if run_bench shift "$work/lengths_long.txt" > "$work/shift/long.out"; then
         fail "the bench passed a chain length one flop too long"
@@ -189,7 +182,7 @@ fi
 [ "$level" = "cpe_slice" ] || fail "--bad runs on cpe_slice"
 [ -f build/cpe_slice/4_place.odb ] || fail "no build/cpe_slice/4_place.odb"
 
-# one chain cut in a copy of the placed netlist
+# one chain cut
 cut_netlist=$work/cut/4_place_cut.v
 mkdir -p "$work/cut"
 SCAN_CUT_NETLIST=$cut_netlist openroad -no_init -no_splash -exit tests/cases/scan_cut_chain.tcl \

@@ -2,11 +2,9 @@
 // scan_shift_tb.sv : shift-mode run through every scan chain
 // ============================================================================
 
-// Built by tests/scan/run.sh with DUT and CHAINS defined, and TOP for a
-// level that has pclk, and run with +lengths=FILE (lines "chain length"). Every chain takes its own bit stream while
-// scan_en is high: a flush of zeros, a flush of ones, then a pseudo-random
-// pattern. Each SDFH flop holds its scan input and drives the inverse, so a
-// chain of odd length inverts.
+// Built by tests/scan/run.sh with DUT and CHAINS defined (and TOP for a
+// level with pclk), and run with +lengths=FILE (lines "chain length").
+
 `timescale 1ns / 1ps
 
 module scan_shift_tb;
@@ -65,6 +63,8 @@ module scan_shift_tb;
     end
 
     // expected output after the edge of cycle t
+    // Each SDFH flop drives the inverse of its scan input, so a chain of
+    // odd length inverts.
     function automatic bit expected(int chain, int t);
         int length;
         length = lengths[chain];

@@ -4,15 +4,11 @@
 # ============================================================================
 
 # tests/views/arcs.sh [--bad]
-#
-# The case's block carries two arcs per output, the second marked by its
-# sdf_cond as the slice views' earliest arcs are. Both timers must take the
-# earlier for hold and the later for setup. With --bad the unmarked copy
-# (tests/cases/parallel_arcs_plain.lib) must fail in both.
 
 set -u
 cd "$(dirname "$0")/../.."
 
+# marked view, or the unmarked copy with --bad
 view=tests/cases/parallel_arcs.lib
 expect=0
 if [ "${1:-}" = "--bad" ]; then

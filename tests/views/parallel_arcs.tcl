@@ -24,9 +24,9 @@ set_input_delay 0 -clock clk [get_ports {in mode}]
 # Arrivals of the hold and setup checks
 # ----------------------------------------------------------------------------
 
-# Register, check, edge and expected arrival (ps) from the case's tables.
-# Each pass is repeated with the block's d pin held at 0 and at 1, the
-# case analysis that would switch a when-conditioned arc off.
+# register, check, edge, arrival (ps)
+# Each pass is repeated with the block's d pin (port mode) held at 0 and
+# at 1, the case analysis that would switch a when-conditioned arc off.
 set expected {
     u_q_reg min rise 100    u_q_reg min fall 110
     u_q_reg max rise 300    u_q_reg max fall 310

@@ -1,18 +1,9 @@
 #!/bin/sh
 # ============================================================================
-# run.sh : hold and setup at the top through the slice views
+# run.sh : top hold and setup through the slice views
 # ============================================================================
 
 # tests/views/run.sh FAST_VIEW SLOW_VIEW   (after make views and make flat-timing)
-#
-# The top's worst hold at FF on paths that leave a slice must come within
-# 5 ps of flat timing's on the same paths (checks/flat_timing.tcl,
-# FLAT_MODE=func FLAT_CORNER=fast, its slice_wns line), and so must the
-# worst setup at SS and hold at FF on paths that end in a slice (the
-# entry_wns lines of the slow and fast flat reports). Setup at SS must
-# match REFERENCE_VIEW, a view without earliest arcs, within 1 ps on the
-# quote merge's skid registers, on every path out of a slice and on the
-# whole top.
 
 set -u
 fast_view=$1
@@ -23,8 +14,8 @@ flat_slow_log=${FLAT_SLOW_LOG:-build/cpe_top/reports/flat_func_slow.rpt}
 report_dir=${REPORT_DIR:-build/cpe_top/reports/views}
 mkdir -p "$report_dir"
 
-# The reference is the slow view without its earliest arcs, the timing
-# groups that sdf_cond marks, unless REFERENCE_VIEW names one
+# reference view without earliest arcs
+# The earliest arcs are the timing groups that sdf_cond marks.
 if [ -z "$reference_view" ]; then
     test -s "$slow_view" || { echo "views: $slow_view is missing"; exit 1; }
     reference_view=$report_dir/latest_only.slow.lib
@@ -71,6 +62,9 @@ reference=$(session setup_slow_reference slow "$reference_view") || { echo "$ref
 # Checks
 # ----------------------------------------------------------------------------
 
+# Paths through the views must come within 5 ps of flat timing
+# (slice_wns and entry_wns of checks/flat_timing.tcl), and setup at SS
+# within 1 ps of the reference view's.
 flat_figure() {
     value=$(awk -v key="$2" '$1 == key { print $2 }' "$1")
     case $value in
@@ -108,12 +102,12 @@ check() {
     test "$verdict" = pass || status=1
 }
 
-check "hold at FF, out of the slices"  "$hold_worst"   "$flat_worst"       5
-check "hold at FF, into the slices"    "$hold_entry"   "$flat_entry_hold"  5
-check "setup at SS, into the slices"   "$setup_entry"  "$flat_entry_setup" 5
-check "setup at SS, skid registers"    "$setup_worst"  "$reference_worst"  1
+check "hold at FF, out of the slices"   "$hold_worst"   "$flat_worst"       5
+check "hold at FF, into the slices"     "$hold_entry"   "$flat_entry_hold"  5
+check "setup at SS, into the slices"    "$setup_entry"  "$flat_entry_setup" 5
+check "setup at SS, skid registers"     "$setup_worst"  "$reference_worst"  1
 check "setup at SS, out of the slices"  "$setup_slice"  "$reference_slice"  1
-check "setup at SS, whole top"         "$setup_design" "$reference_design" 1
+check "setup at SS, whole top"          "$setup_design" "$reference_design" 1
 echo "     hold at FF: $hold_failing paths out of the slices failing through $fast_view, skid registers' worst $hold_skid ps"
 
 test $status -eq 0 && echo "views: pass" || echo "views: FAIL"

@@ -2,11 +2,9 @@
 # view_timing.tcl : top timed through one slice view, one corner
 # ============================================================================
 
-# VIEW_CORNER (slow or fast) and VIEW_LIB (the slice's view at that corner)
-# choose the session. The top is linked from its netlist with the corner's
-# own extraction, and the SDC sees only that corner's role, as in sign-off.
+# VIEW_CORNER=slow VIEW_LIB=FILE sta -no_init -no_splash -exit tests/views/view_timing.tcl
 
-set corner $::env(VIEW_CORNER)
+set corner  $::env(VIEW_CORNER)
 set library [dict get {slow SS fast FF} $corner]
 
 source build/tech/manifest.tcl
@@ -19,6 +17,7 @@ read_liberty $::env(VIEW_LIB)
 read_verilog build/cpe_top/7_final.v
 link_design cpe_top
 
+# The SDC sees only this corner's role, as in sign-off.
 foreach {name value} [list SIGNOFF_MODE func SIGNOFF_CORNER $library SIGNOFF_ROLE $corner] {
     set ::$name      $value
     set ::env($name) $value
@@ -48,8 +47,8 @@ proc summary {label ends} {
         $label [llength $ends] $label $failing $label $worst]
 }
 
-# The next search frees the path ends of the last, so each set is
-# summed up at once.
+# Sum up each set of path ends at once, because the next search frees
+# the ends of the last.
 
 # quote merge skid registers
 set skid [get_pins u_quote_merge*skid*_reg/D]
