@@ -96,8 +96,13 @@ synth: tech
 # OpenROAD stages
 # ----------------------------------------------------------------------------
 
-OPENROAD := FLOW_LEVEL=$(LEVEL) FLOW_THREADS=$(THREADS) \
-            openroad -no_init -no_splash -threads $(THREADS) -exit
+# The placer, the repair and the router repeat their results exactly only
+# at the same thread count, so each level's stages run at a count of its
+# own, whatever THREADS asks for the checks and the sign-off command.
+STAGE_THREADS := $(if $(filter cpe_top,$(LEVEL)),8,4)
+
+OPENROAD := FLOW_LEVEL=$(LEVEL) FLOW_THREADS=$(STAGE_THREADS) \
+            openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit
 
 # The top links its slices by their abstract views
 SLICE_VIEWS := $(if $(filter cpe_top,$(LEVEL)), \
@@ -171,12 +176,21 @@ route: cts
 ECO_REPAIR ?= 1
 ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),12,1)
 
+# A round whose database exists and whose stamp holds the stage's input
+# hash is not run again, so an interrupted stage resumes at its first
+# unfinished round.
 ECO_COMMAND = for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	round_db=$(BUILD)/6_eco_$$round.odb; [ $$round -eq $(ECO_ROUNDS) ] && round_db=$(BUILD)/6_eco.odb; \
+	if [ -f $$round_db ] && [ "$$(cat $(STAMPS)/eco_round_$$round.md5 2>/dev/null)" = "$$hash" ]; then \
+		echo "eco round $$round: inputs unchanged"; continue; \
+	fi; \
+	rm -f $(STAMPS)/eco_round_$$round.md5; \
 	export FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) FLOW_ECO_REPAIR=$(ECO_REPAIR); \
 	$(OPENROAD) flow/common/eco_extract.tcl > $(REPORTS)/6_eco_extract_$$round.log 2>&1 \
 		|| { tail -n 5 $(REPORTS)/6_eco_extract_$$round.log; exit 1; }; \
 	$(OPENROAD) flow/common/eco.tcl > $(REPORTS)/6_eco_$$round.log 2>&1 \
 		|| { tail -n 5 $(REPORTS)/6_eco_$$round.log; exit 1; }; \
+	echo $$hash > $(STAMPS)/eco_round_$$round.md5; \
 	done
 
 eco: route
