@@ -97,9 +97,9 @@ synth: tech
 # ----------------------------------------------------------------------------
 
 # The placer, the repair and the router repeat their results exactly only
-# at the same thread count, so each level's stages run at a count of its
-# own, whatever THREADS asks for the checks and the sign-off command.
-STAGE_THREADS := $(if $(filter cpe_top,$(LEVEL)),8,4)
+# at the same thread count, so the flow's stages run at a fixed count,
+# whatever THREADS asks for the checks and the sign-off command.
+STAGE_THREADS := 8
 
 OPENROAD := FLOW_LEVEL=$(LEVEL) FLOW_THREADS=$(STAGE_THREADS) \
             openroad -no_init -no_splash -threads $(STAGE_THREADS) -exit

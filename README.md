@@ -92,10 +92,9 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 `build/` may be a link to a cache folder. Stages rerun when the content of
 their inputs changes. A stage saves its database, so a change reruns only
 the stages after it. The ECO stage also keeps a stamp for each round, so an
-interrupted ECO resumes at its first unfinished round. Flow stages run at a
-thread count fixed per level (4 for the slice, 8 for the top), because the
-placer, the repair and the router repeat their results exactly only at the
-same count. `THREADS` sets the count for the checks and for `signoff run`.
+interrupted ECO resumes at its first unfinished round. Flow stages run at 8
+threads whatever `THREADS` says, because the placer, the repair and the
+router repeat their results exactly only at the same count. `THREADS` sets the count for the checks and for `signoff run`.
 
 The `signoff` command measures most targets. The project's own scripts cover
 the rest: the scan shift simulation (`tests/scan`), the four-state Icarus run
