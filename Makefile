@@ -23,12 +23,13 @@ export FLOW_HOME
 # Content stamps
 # ----------------------------------------------------------------------------
 
-# A stage runs again when the md5 of its inputs differs from the one kept
-# in its stamp, or when its output is missing. File dates play no part.
+# A stage runs again when the md5 of its inputs and thread count differs
+# from the one kept in its stamp, or when its output is missing. File
+# dates play no part.
 # $(call run_stage,NAME,INPUTS,OUTPUT,STAMP,COMMAND)
 define run_stage
 @mkdir -p $(dir $(3)) $(dir $(4))
-@hash=$$(md5sum $(2) | md5sum | cut -c1-32) || exit 1; \
+@hash=$$({ md5sum $(2) && echo "threads $(STAGE_THREADS)"; } | md5sum | cut -c1-32) || exit 1; \
 if [ -f $(3) ] && [ "$$(cat $(4) 2>/dev/null)" = "$$hash" ]; then \
 	echo "$(1): inputs unchanged"; \
 else \
