@@ -114,7 +114,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # Every net toggles once in ten cycles here; the sign-off figure comes from
-# the workload's activity. Macros draw the power that the plan gives them.
+# the workload's activity. Macros draw their specified power.
 set_power_activity -global -activity 0.1
 set supply_voltage 0.63
 set planned_macro_power 0.0
@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# power as the drop analysis sees it, with the plan's macro figures
+# power as the drop analysis sees it, with the specified macro figures
 set design_power [sta::design_power [sta::find_scene slow]]
 set power_mw [expr {1000 * ([lindex $design_power 3] - [lindex $design_power 19] + $planned_macro_power)}]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# stream.py : GDS of a finished level from its DEF and the cell layouts
+# stream.py : GDS of a finished level
 # ============================================================================
 
 # klayout -zz -r flow/common/stream.py -rd def=DEF -rd gds=GDS -rd top=NAME

@@ -1,4 +1,7 @@
-# pricing slice
+# ============================================================================
+# rtl.f : pricing slice sources
+# ============================================================================
+
 rtl/cpe_slice.v
 rtl/cpe_slice_control.v
 rtl/cpe_delta_tables.v

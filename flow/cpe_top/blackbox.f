@@ -1,2 +1,5 @@
-# hardened slice, read for its ports
+# ============================================================================
+# blackbox.f : hardened slice, read for its ports
+# ============================================================================
+
 rtl/cpe_slice.v

@@ -1,6 +1,5 @@
 # ============================================================================
-# cts_procs.tcl : helpers of the top's clock tree, shared by the tree stage
-#                 and the balance at global route
+# cts_procs.tcl : top clock tree helpers
 # ============================================================================
 
 # They use the globals block, um, rule, trunk and tap_buffer, and

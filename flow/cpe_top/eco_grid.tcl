@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_grid.tcl : top M8 and M9 straps rebuilt on the routed top
+# eco_grid.tcl : top M8 and M9 straps rebuilt
 # ============================================================================
 
 # No signal of the top is routed above M7, so the M8 and M9 straps and

@@ -1,4 +1,7 @@
-# engine top
+# ============================================================================
+# rtl.f : engine top sources
+# ============================================================================
+
 rtl/cpe_top.v
 rtl/cpe_reset_sync.v
 rtl/cpe_reset_register.v
