@@ -27,7 +27,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Layers and margins as the route stage set them
-set clock_rule_on_trunks 1
+set clock_route_rule CLOCK_1W2S
 set slew_margin 0
 set hold_repair 1
 set hold_repair_options {}
@@ -66,7 +66,7 @@ if {![info exists eco_slew_margin]} {
 if {![info exists eco_cap_margin]} {
     set eco_cap_margin $cap_margin
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -427,6 +427,17 @@ set eco_markers 0
 set rerouted    0
 if {!$flavour_round && !$grid_round} {
     global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion_$round.rpt
+
+    # trunk nets that the repair made take the rule, and trunk guides go up
+    set route_rule [$block findNonDefaultRule $clock_route_rule]
+    set trunks [repair::trunk_nets $block]
+    foreach net $trunks {
+        if {!$eco_clock_rule_off && [$net getNonDefaultRule] eq "NULL"} {
+            $net setNonDefaultRule $route_rule
+        }
+    }
+    set lifted [repair::lift_trunk_guides $block $trunks $trunk_layers]
+    puts "eco: $lifted guides of [llength $trunks] trunk nets moved up to $trunk_layers"
 }
 
 # A round that keeps wires removes only those of the changed nets: nets

@@ -21,14 +21,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Level settings: layers, adjustments, margins
-set clock_rule_on_trunks 1
 set slew_margin 0
 set hold_repair 1
 set hold_repair_options {}
 set setup_repair_options {}
 set cap_margin  0
 set clock_route_rule     CLOCK_1W2S
-set clock_rule_in_route   1
 set detail_route_passes   {}
 source flow/$level/route.tcl
 
@@ -39,7 +37,7 @@ source flow/$level/route.tcl
 # The kit allows only rectangles on every routing layer, so a clock wire
 # of double width breaks that rule wherever it joins a pin or a via of
 # single width. On the slice 8,081 such markers stayed on M2 through two
-# passes of detailed routing (run 11). Clock nets are routed with the
+# passes of detailed routing (run 11). Trunk nets are routed with the
 # clock rule's double spacing at each layer's own width.
 set tech [[ord::get_db] getTech]
 set wide_rule [$block findNonDefaultRule $clock_rule]
@@ -60,39 +58,33 @@ if {[$block findNonDefaultRule $clock_route_rule] eq "NULL"} {
     create_ndr -name $clock_route_rule -width $route_rule_widths -spacing $route_rule_spacings
 }
 set route_rule [$block findNonDefaultRule $clock_route_rule]
-if {!$clock_rule_in_route} {
-    set route_rule NULL
-}
-set ruled_clock_nets 0
+
+# Leaf nets keep the default rule. The rule goes on before pin access,
+# where the detailed router reads the design: set after it, the router
+# routed without it and a later session read its wires as breaking the
+# rule's spacing (6,003 markers by 30% of a pass on the slice, run 26).
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq $clock_rule} {
-        $net setNonDefaultRule $route_rule
-        incr ruled_clock_nets
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
     }
 }
-puts "route: $ruled_clock_nets clock nets routed with [expr {$clock_rule_in_route ? $clock_route_rule : {no rule}}]"
-
-# Trunk nets, as the global router tells them: clock nets that reach no
-# register or memory clock pin. Where the level asks, they leave the
-# clock rule, for detailed routing too. Run 21's route stage put the rule
-# back before detailed routing, in the database; but the router reads its
-# design at the pin access below, before that, and read with the rule,
-# the routed slice showed a new router session 6,003 markers by 30% of a
-# pass, 1,022 with the rule on the leaf nets alone, and none after a
-# whole pass without it (run 26). Why the leaf nets, which kept the rule
-# throughout, also break its spacing as read back is not known.
-set bare_trunks {}
-if {!$clock_rule_on_trunks} {
-    set bare_trunks [repair::bare_trunks $block]
-    puts "route: [expr {[llength $bare_trunks] / 2}] trunk nets without the clock rule"
+set trunks [repair::trunk_nets $block]
+foreach net $trunks {
+    $net setNonDefaultRule $route_rule
 }
+puts "route: [llength $trunks] trunk nets with $clock_route_rule"
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The global router takes every clock net on the signal layers, and the
+# trunk nets' guides are lifted to the trunk layers before detailed
+# routing (below). Held to the trunk layers with the rule, the slice's
+# global route stopped with GRT-0229 (vertical edge usage 2,711 against
+# 2,600, run 21) and the top's overflowed by 284 tracks at the delay
+# chains beside the corner (run 18).
+set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -150,6 +142,11 @@ checked_route "after repair" -end_incremental -congestion_report_file $report_di
 
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+
+# trunk guides on the trunk layers
+set trunks [repair::trunk_nets $block]
+set lifted [repair::lift_trunk_guides $block $trunks $trunk_layers]
+puts "route: $lifted guides of [llength $trunks] trunk nets moved up to $trunk_layers"
 
 # ASAP7 states no antenna rules, so this finds nothing there
 repair_antennas -iterations 5 -ratio_margin 20

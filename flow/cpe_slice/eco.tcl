@@ -8,12 +8,7 @@
 set eco_slew_margin 10
 set eco_cap_margin  10
 
-# The round keeps the wires of every unchanged net, and takes the clock
-# rule off the clock nets, whose routed wires the router reads as
-# breaking its spacing (flow/common/eco.tcl). Routing every net again
-# with the rule went 39,218, 14,790, 12,476 and 6,283 markers over four
-# passes and was stopped after 2 hours 44 minutes (run 25), where the
-# route stage's own run, whose router read the trunks without the rule
-# (flow/common/route.tcl), had 1,583 after its fourth.
+# The round keeps the wires of every unchanged net. Routing every net
+# again went 39,218, 14,790, 12,476 and 6,283 markers over four passes
+# and was stopped after 2 hours 44 minutes (run 25).
 set eco_keep_wires_rounds {1}
-set eco_clock_rule_off 1

@@ -5,15 +5,7 @@
 # Signals route to M6. Trunks of the clock stay on M5 and M6, and leaf
 # nets reach their pins from the signal layers.
 set signal_layers M2-M6
-set clock_layers  M5-M6
-
-# Global route stopped with GRT-0229 (vertical edge usage 2711 against a
-# limit of 2600) whenever the trunks were held to M5 and M6 and carried
-# the clock rule, even with M5 and M6 closed to signals. Each alone
-# routed without overflow. The trunks are routed globally without the
-# rule, on M5 and M6 where their load is light, and detailed routing
-# gives it back.
-set clock_rule_on_trunks 0
+set trunk_layers  {M5 M6}
 
 # Routing resources held back from global routing, per layer
 set layer_adjustments {

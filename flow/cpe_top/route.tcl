@@ -6,15 +6,7 @@
 # trunk keeps M5 to M7 with the clock rule; leaf nets reach their pins
 # from the signal layers.
 set signal_layers M2-M7
-set clock_layers  M5-M7
-set clock_rule_on_trunks 1
-
-# With the clock rule's spacing, global routing of the top overflowed by
-# up to 284 tracks in one cell at the delay chains beside the corner, and
-# had not converged after 45 minutes; without it the top routed with no
-# overflow (run 18). The top's clock nets are routed without the rule
-# until its delay chains are spread.
-set clock_rule_in_route 0
+set trunk_layers  {M5 M6}
 
 # Routing resources held back from global routing, per layer
 set layer_adjustments {
