@@ -258,11 +258,17 @@ figure and the run that measured it.
        slice. Run 26's flat timing missed setup by 59.2 ps at
        ``bk_data[62]`` of slice 5, whose capture register sees the clock
        132 ps before the launching register.
-     - Not worked. No register stage per slice was added. The paths are
-       met instead by the earlier clock of the book registers (C1, run
-       27).
-     - Flat timing in mode ``func`` at SS, which in run 28 reads +3.0 ps
-       over the whole design and +17.0 ps on paths that end in a slice.
+     - Book data is registered per slice beside its pin edge
+       (``u_spine.gen_slot[s].u_book``), at the same latency, and the
+       fifth ECO round no longer clocks the branch registers earlier. The
+       bench, coverage, mutants (27 of 30 and 18 of 20) and the latency
+       test (17 edges) pass with the change. No routed top carries it yet.
+       ``slice_rst_n`` still leaves one register per branch for its three
+       slices, since a register per slice would lengthen the reset
+       sequence by one cycle.
+     - Flat timing in mode ``func`` at SS, which in run 29 reads +3.0 ps
+       over the whole design with the branch registers. Not yet run on a
+       top with the registers per slice.
    * - C3
      - moderate
      - The slice's port budgets give every input a minimum input delay of

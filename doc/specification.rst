@@ -848,15 +848,14 @@ of a slice with a trial tree of its own. They are estimates.
    mean                                    +5.8          +12.5
    ======================================  ============  ============
 
-The spine's book registers (``u_spine.u_east_book`` and
-``u_spine.u_west_book``) are clocked earlier than the rest of the top on
-purpose. They launch ``book_data`` into the slices, whose registers see the
-clock about 130 ps before them at the slow corner on the routed top, while
-the paths into them leave over 600 ps of setup slack. In the top's fifth ECO
-round each of their leaves gets a copy fed three levels higher in the
-register tree, through one branch buffer beside them, so that they see the
-clock about 100 ps earlier (run 27). Hold from them into the slices kept at
-least 122 ps at the fast corner before the change.
+Book data leaves the spine through a register per slice
+(``u_spine.gen_slot[s].u_book``) beside the slice's pin edge, as the
+broadcast does through its final register. Up to run 29 one register per
+branch (``u_spine.u_east_book`` and ``u_spine.u_west_book``) served three
+slices each, and the routed top met its paths into the farther slices only
+by clocking it about 100 ps earlier through leaf copies fed three levels
+higher in the register tree, in its fifth ECO round (run 27). That edit is
+taken out of the fifth round with the change.
 
 The book stage's ``received`` registers are clocked later than their
 leaf on purpose. They capture the ``book_data`` ports, whose budget counts

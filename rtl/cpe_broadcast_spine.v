@@ -78,34 +78,13 @@ module cpe_broadcast_spine #(
         .q   (east_mid)
     );
 
-    // book data, second stage per branch
-    wire [BK_WIDTH-1:0] west_book;
-    wire [BK_WIDTH-1:0] east_book;
-
-    cpe_spine_register #(
-        .WIDTH (BK_WIDTH)
-    ) u_west_book (
-        .clk (clk),
-        .d   (west_mid[BK_WIDTH-1:0]),
-        .q   (west_book)
-    );
-
-    cpe_spine_register #(
-        .WIDTH (BK_WIDTH)
-    ) u_east_book (
-        .clk (clk),
-        .d   (east_mid[BK_WIDTH-1:0]),
-        .q   (east_book)
-    );
-
     // final stage per slice
     genvar s;
     generate
         for (s = 0; s < SLICES; s = s + 1) begin : gen_slot
             localparam [2:0] SLOT = s;
 
-            wire [MID_WIDTH-1:0] branch_mid  = (s < WEST_SLICES) ? west_mid  : east_mid;
-            wire [BK_WIDTH-1:0]  branch_book = (s < WEST_SLICES) ? west_book : east_book;
+            wire [MID_WIDTH-1:0] branch_mid = (s < WEST_SLICES) ? west_mid : east_mid;
 
             wire                branch_rst_n    = branch_mid[MID_WIDTH-1];
             wire [BC_WIDTH-1:0] branch_bc_word  = branch_mid[MID_WIDTH-2 -: BC_WIDTH];
@@ -114,6 +93,7 @@ module cpe_broadcast_spine #(
             wire                branch_target   = (branch_mid[BK_WIDTH+2 -: 3] == SLOT);
 
             wire [BC_WIDTH+1:0] final_word;
+            wire [BK_WIDTH-1:0] slot_book;
 
             cpe_spine_register #(
                 .WIDTH (BC_WIDTH + 2)
@@ -121,6 +101,17 @@ module cpe_broadcast_spine #(
                 .clk (clk),
                 .d   ({branch_bc_word, branch_bk_valid & branch_target, branch_bk_close & branch_target}),
                 .q   (final_word)
+            );
+
+            // Book data is registered per slice beside its pin edge: one
+            // register per branch drove about 390 ps of wire into slice 5
+            // (runs/26).
+            cpe_spine_register #(
+                .WIDTH (BK_WIDTH)
+            ) u_book (
+                .clk (clk),
+                .d   (branch_mid[BK_WIDTH-1:0]),
+                .q   (slot_book)
             );
 
             assign slice_rst_n[s]               = branch_rst_n;
@@ -132,9 +123,9 @@ module cpe_broadcast_spine #(
             assign slice_bc_full[s]             = final_word[2];
             assign slice_bk_valid[s]            = final_word[1];
             assign slice_bk_close[s]            = final_word[0];
-            assign slice_bk_lane[s]             = branch_book[75];
-            assign slice_bk_address[11*s +: 11] = branch_book[74:64];
-            assign slice_bk_data[64*s +: 64]    = branch_book[63:0];
+            assign slice_bk_lane[s]             = slot_book[75];
+            assign slice_bk_address[11*s +: 11] = slot_book[74:64];
+            assign slice_bk_data[64*s +: 64]    = slot_book[63:0];
 
             // status return, near the slice and at the branch middle
             reg [1:0] status_near;

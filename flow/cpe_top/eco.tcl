@@ -57,19 +57,15 @@ set eco_keep_wires_rounds {3 5 6 7 8 9 10 11 12}
 set eco_grid_rounds {4}
 
 # The fifth round edits without repair, and the sixth repairs on its
-# extracted parasitics. The slice views' setup values now carry the
-# derates, and the spine's book registers, clocked at about 725 ps at SS
-# against 593 ps at the slices' registers, miss setup into slices 0, 1
-# and 5 by up to 61.1 ps (run 27). Setup into those registers leaves
-# 646 ps and hold from them into the slices at least 122 ps at FF, so
-# each of their leaves gets a copy fed three levels up the register tree,
-# about 105 ps earlier at SS. Leaves whose far registers miss the clock
-# slew limit get a copy beside them (run 26: 137.1 ps at the three
-# registers of u_spine.gen_slot[5].u_final 110 um from their leaf buffer),
-# and data nets over their limit a buffer halfway.
+# extracted parasitics. Leaves whose far registers miss the clock slew
+# limit get a copy beside them (run 26: 137.1 ps at the three registers
+# of u_spine.gen_slot[5].u_final 110 um from their leaf buffer), and data
+# nets over their limit a buffer halfway. The branch book registers that
+# run 27 clocked earlier through copies three levels up are now one per
+# slice beside it.
 set eco_edit_rounds {5 7 8 10 11 12}
 if {$round == 5} {
-    set eco_clock_copies [list slew 0 {u_spine.u_east_book.* u_spine.u_west_book.*} 3]
+    set eco_clock_copies [list slew 0]
     set eco_midpoint_buffer BUFx4f_ASAP7_75t_L
 }
 
