@@ -12,3 +12,10 @@ set eco_cap_margin  10
 # again went 39,218, 14,790, 12,476 and 6,283 markers over four passes
 # and was stopped after 2 hours 44 minutes (run 25).
 set eco_keep_wires_rounds {1}
+
+# Setup repair reads the slow corner's derates alone and hold repair the
+# fast corner's, as sign-off times them. Under both corners' derates hold
+# repair read the capture clock at FF 1.113 late, about 20 ps more
+# pessimistic than sign-off (runs/26).
+set eco_setup_role_rounds {1}
+set eco_hold_role_rounds  {1}
