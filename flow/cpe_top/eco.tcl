@@ -89,8 +89,8 @@ if {$round in {8 10}} {
 # setup read at the slow corner's derates alone (eco_setup_role_rounds):
 # under both corners' derates the flow read run 27's routed top at
 # -36.8 ps where sign-off read -2.8 ps, and its setup repair stopped on
-# paths that sign-off passes.
-set eco_setup_role_rounds {9}
+# paths that sign-off passes. Every repair round reads them so.
+set eco_setup_role_rounds {1 3 6 9}
 
 # Its hold repair reads the fast corner's derates alone, as sign-off
 # times hold at FF (eco_hold_role_rounds). The quote port's registers get
@@ -100,8 +100,9 @@ set eco_setup_role_rounds {9}
 # registers' mean (10.4 ps in shift mode), and failed hold from
 # quote_ready into u_quote_merge.u_port.out_valid_reg by 5.7 ps (7.1 ps
 # in shift mode) and into its ready_reg by 1.1 ps (2.4 ps), where the
-# top's sign-off passed them by 3.4 ps and more (run 27).
-set eco_hold_role_rounds {9}
+# top's sign-off passed them by 3.4 ps and more (run 27). Every repair
+# round repairs hold so.
+set eco_hold_role_rounds {1 3 6 9}
 if {$round == 9} {
     set eco_hold_uncertainty [list {u_quote_merge.u_port.out_valid_reg/CLK u_quote_merge.u_port.ready_reg/CLK u_quote_merge.u_port.skid_valid_reg/CLK} 20]
 }
