@@ -8,10 +8,13 @@
 set eco_slew_margin 10
 set eco_cap_margin  10
 
-# The round keeps the wires of every unchanged net. Routing every net
-# again went 39,218, 14,790, 12,476 and 6,283 markers over four passes
-# and was stopped after 2 hours 44 minutes (run 25).
-set eco_keep_wires_rounds {1}
+# The round routes every signal net again. Keeping the unchanged nets'
+# wires, the router stopped in its first pass on a pin that no net of the
+# repair touched (DRT-1231 at u_lane1.u_index.g_start[9].entry[0]_reg/SE,
+# run 30), as the top's did in run 24. Routed anew with the clock rule
+# read as it was routed, the route stage's router ended with no marker
+# (run 30), where run 25's, reading wires routed without the rule, was
+# stopped after 2 hours 44 minutes with 6,283 markers.
 
 # Setup repair reads the slow corner's derates alone and hold repair the
 # fast corner's, as sign-off times them. Under both corners' derates hold
