@@ -304,34 +304,41 @@ figure and the run that measured it.
      - Clock trunk nets of both levels carry wire below M5 between the
        root and the last buffer level above the leaves. Run 26 counted
        155 of 506 trunk nets at the top and 207 of 961 at the slice.
-     - Open. The global router leaves guides on M1 to M4 in each pin's
-       gcell, within which the detailed router is free, and the detailed
-       router has one layer range for every net. Held to M5 to M7 for the
-       trunk nets alone, it found no path to their M1 pins (DRT-0255, run
-       29). Each trunk pin's via stack would have to be built ahead of
-       routing, which was not tried.
+     - Open after three attempts. Held to M5 to M7, the detailed router
+       found no path to the M1 pins (DRT-0255, run 29). Trunk guides
+       lifted to M5 and M6 on the routed top left 182 of 516 trunk nets
+       below M5 (run 30). Lifted in the route stage since run 30, with a
+       guide stack at each pin, they leave 229 of 961 on the clean
+       build's finished slice. Guides come in whole gcells of 0.57 um and
+       bind the router's first pass only (run 30).
      - ``checks/clock_layers.tcl`` in ``make checks``, which rejects the
        faulted trunk of ``tests/cases/clock_trunk_low.tcl``. In run 29 the
        top fails with 159 of 516 trunk nets below M5, 68 of them the curve
        store's gated clocks and 25 the delay chains, and 73 with less than
        5 um of such wire. Only 14 of the 159 also drive a register or
-       clock gate. The slice fails with 207 of 961 (run 26).
+       clock gate. The slice fails with 207 of 961 (run 26), and the clean
+       build's slice with 229 of 961, 3.2 um of such wire per net at the
+       median after routing (run 30).
    * - C6
      - moderate
      - Neither level keeps the clock rule ``CLOCK_1W2S`` as built. Read
        back with the rule, the routed slice's clock wires break its
        spacing at thousands of places, leaf nets among them (run 26), and
        the top routes its clock nets without it (run 18).
-     - Open. The slice's ECO takes the rule off its clock nets, so that
-       the database states what is built (run 26). Why the leaf nets break
-       the spacing was not found. The double width of the planned rule is
-       not built, because the kit allows only rectangles (run 11).
+     - Fixed in the flow (run 30), not on a signed-off layout. The route
+       stage puts the rule on the trunk nets before pin access, where the
+       detailed router reads the design, and the default rule on the leaf
+       nets. Set after pin access, the rule had been missing from the
+       router's view. The double width of the planned rule is not built,
+       because the kit allows only rectangles (run 11).
      - The clock-layer report, which since run 29 requires the rule on
        trunk nets and the default rule on leaf nets, as section 10 of the
        specification states,
        and rejects a ruled leaf net of ``tests/cases/clock_trunk_low.tcl``.
-       No trunk net of either level carries the rule, 961 at the slice and
-       516 at the top (run 29), and no leaf net carries one.
+       No trunk net of either signed-off layout carries the rule (run 29).
+       The clean build's slice carries it on all 961 trunk nets and on no
+       leaf net, and its router ended with no marker (run 30). No top has
+       been routed this way yet.
    * - C7
      - serious
      - With each slice counted at the 94.89 mW of its own sign-off, the
@@ -367,11 +374,11 @@ figure and the run that measured it.
        on figures 20 to 40 ps more pessimistic than sign-off's. Run 27's
        sixth round found 156 hold endpoints, inserted 139 buffers and left
        66.
-     - Partly done. The top's ninth ECO round repairs setup at the slow
-       corner's derates alone and hold at the fast corner's alone, and it
-       found 6 hold endpoints and used 5 buffers (run 28). The top's
-       earlier rounds, the slice's ECO and the stages before the ECO still
-       repair under both, so the finding stays open for them.
+     - Done for the ECO. Every repair round of both levels repairs setup
+       at the slow corner's derates alone and hold at the fast corner's
+       alone (the top's ninth round since run 28, the others since run
+       30). The clean build's slice ECO found no hold miss (run 30). The
+       stages before the ECO still repair under both.
      - Run 28's sign-off, hold +4.7 ps at FF. A later step of the ninth
        round made an HB2xp67 on the path from ``quote_ready`` a BUFx2,
        which left a hold miss of C1 in mode ``shift`` (-1.3 ps) that the
@@ -382,13 +389,13 @@ figure and the run that measured it.
        checkout. Runs 26 to 28 ran their stages and ECO rounds by the
        Makefile's stage and round commands on ``build/``, and ``make``
        would now build both levels again from earlier stages.
-     - Open. Reproducibility is not shown. A clean build of the slice
-       gave the same stage reports as ``build/`` up to its clock tree and
-       was stopped in routing (run 29). The stages' wall times add up to
-       about 11 hours (README), against about 5 hours aimed at. The
-       slice's detailed routing (2 h 29 min), the top's ECO rounds (3 h
-       30 min) and the top's sign-off run take most of it.
-     - ``make signoff`` from a clean checkout, not run.
+     - Open. Flow stages run at a fixed 8 threads, the stamps hold the
+       thread count, and the ECO resumes at its first unfinished round
+       (run 30). A clean ``make signoff`` of the current flow built the
+       slice to its views (route 1 h 32 min, ECO 1 h 56 min) and went on
+       to the top (run 30). The stages add up to about 12 hours (README),
+       against about 5 hours aimed at.
+     - ``make signoff`` from a clean checkout, not finished.
    * - C11
      - minor
      - The layout pictures showed neither the clock trunk nor the cells of

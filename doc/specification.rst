@@ -875,14 +875,15 @@ Between the root and the last buffer level above the leaves, no clock wire
 runs below M5, apart from pin access. The layer rule keeps the trunk's
 resistance low over the service life. Trunk nets are meant to be routed
 with double spacing at each layer's own width (rule ``CLOCK_1W2S``), and
-leaf nets with the default rule. As built, neither level keeps the rule on
-its trunk nets. Read back with the rule, the routed slice's clock wires
-break its spacing at thousands of places (run 26). Its trunks leave the
-rule for routing, and its leaf nets, though routed with it, do not keep it
-as read back, for a cause not yet found. The slice's ECO therefore takes
-the rule off its clock nets. The top's clock nets are routed without the
-rule until its delay chains beside the corner are spread (run 18). The
-double width of the original clock rule is not built, because the kit
+leaf nets with the default rule. The route stage puts the rule on the trunk
+nets before pin access, where the detailed router reads the design, so that
+the router routes them with it. The clean build's slice keeps the rule on
+all 961 trunk nets and on no leaf net, with no router marker (run 30). The
+signed-off layouts of runs 26 and 29 were routed before this, and carry
+the rule on no trunk net. Set after pin access, as it was then, the rule
+was missing from the router's view, and a later session read the routed
+trunk wires as breaking its spacing at thousands of places (run 26).
+The double width of the original clock rule is not built, because the kit
 allows only rectangles on every routing layer, and a double-width wire that
 joins a pin or a via enclosure of single width is not a rectangle (run 11).
 The resistivity of a copper wire rises steeply as its width approaches the
@@ -893,14 +894,16 @@ Scaling Cu Interconnects and Near-term Alleviation with ALD Barrier*, the
 slides on line width and chip temperature). The lower layers are the
 narrowest, and the appliance runs hot for its whole life.
 
-The layer rule is not met as built at either level (run 29). The global
-router holds a clock net to the clock layers only while no register
-clock pin is on it, and even then leaves guides on M1 to M4 in the gcell
-of each pin for access, within which the detailed router is free. The
-detailed router has one layer range for every net. Held to M5 to M7 for
-the trunk nets alone, it found no path from M5 to their M1 pins
-(DRT-0255). Meeting the rule needs each trunk pin's via stack built ahead
-of routing.
+The layer rule is not met at either level. The global router routes some
+trunk nets on M4 in spite of their layer range where M5 and M6 are full, so
+the route stage lifts every trunk guide below M5 to M5 and M6 and keeps a
+guide stack only in each pin's gcell. Guides bind the detailed router's
+first pass only, and come in whole gcells of 0.57 um, so pins in
+neighbouring gcells still join below M5 and later passes leave the guides
+where M5 and M6 are crowded. The clean build's finished slice has 229 of
+its 961 trunk nets below M5, and its routed slice 221, with 3.2 um of such
+wire per net at the median (run 30). Holding the detailed router to M5 and above for every net finds
+no path to the M1 pins (DRT-0255, run 29).
 
 Skew and insertion delay are measured within each clock, over the clock
 pins of the level's registers and memories, at SS and FF. The limits are

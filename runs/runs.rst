@@ -88,4 +88,10 @@ stopped before that stage.
    29    da486aa    top       ECO 12, 1 corner   +3.0         0               +4.7    --        0       --                   29_quote_hold_and_counts
    29    ea7be0b    slice     global route       -30.2        -579.2          +0.4    --        --      --                   29_quote_hold_and_counts
    29    da486aa    top       sign-off, PASS     +3.0         0               +4.7    --        0       --                   29_quote_hold_and_counts
+   30    f811279    top       trunks, no rule    --           --              --      --        0       --                   30_trunk_guides_and_rule
+   30    f811279    top       trunks, rule       --           --              --      --        13,658  --                   30_trunk_guides_and_rule
+   30    98e5fb4    slice     detailed route     -16.1        -42.2           +13.5   0         0       --                   30_trunk_guides_and_rule
+   30    98e5fb4    top       route, stopped     --           --              --      0         8,027   --                   30_trunk_guides_and_rule
+   30    654b83c    slice     ECO, stopped       --           --              --      --        --      --                   30_trunk_guides_and_rule
+   30    c576e53    slice     ECO, running       --           --              --      --        14      --                   30_trunk_guides_and_rule
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

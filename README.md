@@ -24,6 +24,15 @@ own checks still fail at both levels: the clock trunk layers with the
 clock rule, and clock skew and insertion delay (Open items). Flat timing
 across both levels passes in both modes at SS and FF (run 29).
 
+Run 30 changed the flow and the RTL after those runs: the clock rule on
+the trunk nets from pin access on, trunk guides lifted to M5 and M6,
+book data registered per slice in the spine, ECO repair at each corner's
+own derates, and flow stages at a fixed 8 threads. A clean `make
+signoff` with these changes had built the slice when run 30 was recorded.
+Its finished slice keeps the rule on every trunk net, ends with no router
+marker and meets the 45 ps skew limit (43.5 ps at SS), but 229 of its 961
+trunk nets still have wire below M5 (runs/30).
+
 The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
 given its own registered select per 16 data bits, because the placed
 top's worst setup path ran from its one select (runs/13, section 13.4).
@@ -57,8 +66,8 @@ measured figure, with the run and commit that made it.
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.63% of the L used on the routed top, fill left out | runs/12, runs/27 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 586 to 587 and 1 of 62 (`pclk`), with 72 chains through the slices | runs/09, runs/29 (`scan_chains.rpt`) |
-| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps; top's `clk`: 180.4 ps at SS and 106.5 ps at FF, insertion 624.1 to 804.5 ps at SS; top's `pclk`: 1.7 ps | runs/26, runs/29 |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top; no trunk net of either level carries the clock rule (specification, section 10) | runs/29, checks/clock_layers.tcl |
+| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top's `clk`: 180.4 ps at SS and 106.5 ps at FF, insertion 624.1 to 804.5 ps at SS; top's `pclk`: 1.7 ps | runs/26, runs/29, runs/30 (c576e53) |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; the clean build's finished slice: 229 of 961 below M5, the rule on all 961 (specification, section 10) | runs/29, runs/30 (98e5fb4), checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/27 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 1.55% VDD, 1.20% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW | runs/29 |
 | Static IR drop, both levels at each slice | 2.5% | 1.956% VDD at slice 5, 1.594% VSS at slice 3 (`checks/ir_sum.py`) | runs/29 |
@@ -106,18 +115,19 @@ levels' static IR drops (`checks/`), the count of cells by kind
 (`tests/views`). Each is seen to fail on a bad input under `tests/cases/`.
 
 The stages' wall times on this machine are given in the table below, each
-from the run named. A clean `make signoff` would take about 11 hours at
-these times: the slice's detailed routing, the top's twelve ECO rounds and
+from the run named. A clean `make signoff` would take about 12 hours at
+these times: the slice's routing and ECO, the top's twelve ECO rounds and
 the top's sign-off run take most of it. It has not been run as a whole
-(Open items).
+(Open items). The top's stage times are from runs at 8 threads before
+run 30, on earlier slice views.
 
 | Level | Stage | Wall time | Threads | Source |
 |---|---|---|---|---|
-| slice | technology, synthesis, floorplan, power grid | 1 min 52 s | 4 | run 29, clean build |
-| slice | placement | 5 min 29 s | 4 | run 29, clean build |
-| slice | clock tree | 9 min 36 s | 4 | run 29, clean build |
-| slice | route (global 15 min, detailed 2 h 29 min) | 2 h 43 min | 4 | stage report of run 26's route |
-| slice | ECO, one round | 7 min 25 s | 4 | stage report, run 26 |
+| slice | technology, synthesis, floorplan, power grid | about 1 min | 8 | run 30, clean build |
+| slice | placement | 6 min 1 s | 8 | run 30, clean build |
+| slice | clock tree | 7 min 21 s | 8 | run 30, clean build |
+| slice | route (global 16 min, detailed 1 h 15 min) | 1 h 32 min | 8 | run 30, clean build |
+| slice | ECO, one round routing every net | 1 h 56 min | 8 | run 30, clean build |
 | slice | final, views (one session a corner) | about 10 min | 4 | runs 26, 27 |
 | slice | `signoff run` | about 16 min | 4 | run 27 |
 | top | placement | 16 min 13 s | 8 | stage report |
@@ -146,10 +156,14 @@ the top's sign-off run take most of it. It has not been run as a whole
 
 ## Open items
 
-- The spine's book registers are clocked about 100 ps earlier than the
-  rest of the top, and the book stage's `received` registers one buffer
-  stage later than their leaf, on purpose (specification, section 10),
-  by buffers that ECO rounds make; the tree stage does not build them.
+- On the signed-off top of run 29 the spine's book registers are clocked
+  about 100 ps earlier than the rest of the top, and the book stage's
+  `received` registers one buffer stage later than their leaf, on
+  purpose (specification, section 10), by buffers that ECO rounds make.
+  Since run 30 the RTL registers book data per slice beside it
+  (`u_spine.gen_slot[s].u_book`), and the fifth round no longer clocks
+  the branch registers early; no routed top has the change yet.
+  `slice_rst_n` still leaves one register per branch for three slices.
 - The top's ECO has twelve rounds (runs/23 to runs/29). Rounds 8 to 11
   buffer long clock and data nets halfway, make weak drivers stronger,
   and keep M2 to M5 out of the strip between the die's bottom edge and
@@ -158,52 +172,49 @@ the top's sign-off run take most of it. It has not been run as a whole
   `out_valid` register input, whose hold budget flat timing counts from
   a clock 72 ps earlier than the register's (runs/29).
 - The flow's sessions hold both corners' derates, so their timing reads
-  20 to 40 ps more pessimistic than sign-off's. The top's ninth ECO round
-  repairs setup at the slow corner's derates alone and hold at the fast
-  corner's (runs/28); its earlier rounds, the slice's ECO and the stages
-  before the ECO still repair under both.
+  20 to 40 ps more pessimistic than sign-off's. Since run 30 every repair
+  round of the ECO, at both levels, repairs setup at the slow corner's
+  derates alone and hold at the fast corner's (the top's ninth round did
+  so in runs 28 and 29); the stages before the ECO still repair under
+  both.
 - ECO rounds that keep wires (runs/26) route only the changed nets; the
   top's first round still routes every signal net again, as run 25 built
-  it.
+  it. The slice's round routes every net again since run 30, since its
+  keep-wires form stopped on DRT-1231 at an untouched scan-enable pin.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
   the route stage does not yet.
-- `make` would build both levels again from earlier stages: the slice's
-  tree stage was built before a later edit of
-  `flow/common/scan_reorder.tcl`, and its route stage before the clock
-  rule change of run 26; the top's stages were built on earlier slice
-  views and SDC, and any change of the slice's views starts the top again
-  from its floorplan. Runs 26 and 27 ran their stages by their stage
-  commands, and runs 28 and 29 their ECO rounds 8 to 12 and final stage
-  by the Makefile's round and stage commands. A clean build of the slice
-  in run 29 gave the same stage reports as `build/` up to its clock tree
-  and was stopped in routing; no clean `make signoff` has been run, and at
-  the stage times above it would take about 11 hours against the 5 hours
-  aimed at. The top's LEF and Liberty views were built by its abstract
-  stage into a folder of their own (run 29), not by `make views
-  LEVEL=cpe_top`, which would first build the top again. `make power-sources` and `make checks LEVEL=cpe_top` build
-  their stage chains first, so on this tree they start those rebuilds.
-- Clock skew and insertion delay, judged within each clock: the slice's
-  own check reads 48.8 ps of skew at SS against 45 ps (sign-off's clock
-  checks pass); the top's `clk` reads 180.4 ps at SS and 106.5 ps at FF,
+- The signed-off layouts of runs 26 to 29 are not what `make` builds
+  today. Their stages ran at varying thread counts and by their stage
+  commands, and the flow, the slice's ECO and the top's RTL have changed
+  since (run 30). A clean `make signoff` of the current flow was started
+  in run 30 and had reached the slice's ECO when this was written. At the
+  stage times above it takes about 12 hours, against the 5 hours aimed
+  at. The top's LEF and Liberty views of run 29 were built by its
+  abstract stage into a folder of their own. `make power-sources` and
+  `make checks LEVEL=cpe_top` build their stage chains first.
+- Clock skew and insertion delay, judged within each clock: the signed-off
+  slice's own check reads 48.8 ps of skew at SS against 45 ps (sign-off's
+  clock checks pass), and the clean build's slice 43.5 ps, which passes
+  (runs/30); the top's `clk` reads 180.4 ps at SS and 106.5 ps at FF,
   with insertion from 624.1 to 804.5 ps at SS against 400 ps (run 29).
   The top's tree carries the slices' insertion delay and the registers
   clocked early or late on purpose, and is not balanced over every `clk`
   sink of the flat design; the tree and route stages were not run again
   in runs 27 to 29. Until run 28 the check mixed the `pclk` registers
   (85 ps) into the `clk` figure, which then read 720.4 ps.
-- Clock trunk layers and the clock rule: 207 of 961 trunk nets of the
-  slice and 159 of 516 of the top have wire below M5 away from their
-  pins, and no trunk net of either level carries `CLOCK_1W2S` (leaf
-  nets keep the default rule, as the plan states). Read back with the
-  rule, the routed slice's clock wires break its spacing at thousands of
-  places, for a cause not found; the top routes its clock nets without
-  it (runs/18, runs/26). The global router leaves pin access guides on
-  M1 to M4, and the detailed router, held to M5 to M7 for the trunk nets
-  alone, found no path to their M1 pins (DRT-0255, runs/29); each trunk
-  pin's via stack would have to be built ahead of routing
-  (specification, section 10).
+- Clock trunk layers: 207 of 961 trunk nets of the signed-off slice and
+  159 of 516 of the signed-off top have wire below M5 away from their
+  pins, and no trunk net of either layout carries `CLOCK_1W2S` (runs/29).
+  Three attempts missed the layers: the detailed router held to M5 to M7
+  found no path to the M1 pins (DRT-0255, runs/29); trunk guides lifted
+  to M5 and M6 on the routed top left 182 of 516 trunk nets below M5
+  (runs/30); and the route stage's rule and lifted guides left 221 of
+  961 of the clean build's slice trunk nets below M5, by 3.2 um per net
+  at the median, 229 on its finished layout (runs/30). Guides come in whole 0.57 um gcells and bind
+  the detailed router's first pass only. The rule itself holds on every
+  trunk net of that slice's route (specification, section 10).
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
   stage, or its grid ECO round, writes and `make power-sources` copies;
@@ -249,7 +260,6 @@ the top's sign-off run take most of it. It has not been run as a whole
   and 4,418 placement repair buffers, the top 9,014 slew, load and fanout
   repair buffers (runs/29).
 - The slice's port budgets still give every input a minimum delay of 0
-  from the mean arrival, and one book register stage in the spine still
-  serves each branch of three slices; neither was changed (design review,
-  findings C2 and C3).
-- `make check` took about 12 minutes on a clean clone with an empty HOME at d5c5442, alone on the machine, with 17 steps passed.
+  from the mean arrival (design review, finding C3). Book data is
+  registered per slice since run 30 (finding C2), on no routed top yet.
+- `make check` took about 13 minutes on a clean clone with an empty HOME at c576e53, beside the clean build, with 17 steps passed.
