@@ -162,6 +162,28 @@ The skew now meets its 45 ps at both corners. The tree stage is
 unchanged, so the gain comes from the trunk wires now lying mostly on M5
 and M6 at the rule's spacing. The trunk layers still fail.
 
+``signoff run signoff/cpe_slice.toml -j 4`` on the clean build's slice,
+into a folder of its own and beside the clean build's top stages, ended
+in 1,233 s:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst hold13932/A 0.09619 ns (at most 0.09)
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.001161 ns, u_lane1.u_stream.next_interval[0]_reg/QN
+              to u_lane1.u_stream.segment_right[20]_reg/D; 1 of 12908 endpoints miss
+   SIGNOFF FAIL cpe_slice (not signed off): 26 passed; failed: slack, electrical
+
+DRC, LVS, routing, IR, gate simulation, equivalence and the clock checks
+pass, and hold at FF is +10.8 ps. The missing endpoint is the one that
+the ECO's setup repair took from -7.9 ps to +1.7 ps on the global
+router's estimates. The slice needs a second ECO round, of flavour swaps
+only, for that path and the four slew pins. Adding a round changes the
+ECO stage's settings, and its round stamps then run the first round again
+as well, so the round was not added in this run. The signed-off slice
+of run 27 stands.
+
 30.5 Book data per slice
 ========================
 

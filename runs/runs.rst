@@ -93,5 +93,6 @@ stopped before that stage.
    30    98e5fb4    slice     detailed route     -16.1        -42.2           +13.5   0         0       --                   30_trunk_guides_and_rule
    30    98e5fb4    top       route, stopped     --           --              --      0         8,027   --                   30_trunk_guides_and_rule
    30    654b83c    slice     ECO, stopped       --           --              --      --        --      --                   30_trunk_guides_and_rule
-   30    c576e53    slice     ECO, running       --           --              --      --        14      --                   30_trunk_guides_and_rule
+   30    c576e53    slice     ECO, every net     -9.6         -9.6            +3.8    --        0       --                   30_trunk_guides_and_rule
+   30    c576e53    slice     sign-off, FAIL     -1.2         -1.2            +10.8   --        0       --                   30_trunk_guides_and_rule
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

@@ -31,7 +31,9 @@ own derates, and flow stages at a fixed 8 threads. A clean `make
 signoff` with these changes had built the slice when run 30 was recorded.
 Its finished slice keeps the rule on every trunk net, ends with no router
 marker and meets the 45 ps skew limit (43.5 ps at SS), but 229 of its 961
-trunk nets still have wire below M5 (runs/30).
+trunk nets still have wire below M5, and its `signoff run` fails on one
+setup endpoint (-1.2 ps at SS) and four pins up to 96.2 ps of slew, with
+26 checks passed (runs/30).
 
 The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
 given its own registered select per 16 data bits, because the placed
