@@ -194,7 +194,8 @@ register (``u_spine.gen_slot[s].u_book``), fed from the branch middle
 stage, at the same latency. The bench (16 of 16), coverage, mutants (27
 of 30 and 18 of 20, as before), the latency test (17 edges) and the
 four-state run pass. The fifth ECO round of the top no longer clocks the
-branch registers early. No routed top carries the change yet.
+branch registers early. The clean build's top synthesizes to 18,804
+cells, against 18,190 before the change. No routed top carries it yet.
 
 30.6 Clean build
 ================
