@@ -159,40 +159,48 @@ route: cts
 	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(call stage_command,route,6_route))
 
 # The last repairs, as an ECO on the routed database
-# ECO_REPAIR=0 leaves the repair out and passes the routed database on.
-# Each of the ECO_ROUNDS rounds extracts the last round's database in a
+# ECO_REPAIR=0 leaves the repair out and passes the routed database on,
+# in one round that only reports. Otherwise the ECO has one round for each
+# file flow/LEVEL/eco_round_N.tcl, numbered from 1 (two at the slice,
+# twelve at the top). Each round extracts the last round's database in a
 # session of its own, repairs on those parasitics and routes every signal
 # net again (up to 25 router passes, one and a half hours at the top, two
-# and a half at the slice), unless the level's eco.tcl lists the round in
-# eco_flavour_rounds: such a round only swaps cells for another flavour of
-# the same cell and routes nothing again. The top's second round is one.
-# A round in eco_keep_wires_rounds removes only the changed nets' wires,
-# and the router then works incrementally. The top's third and its fifth
-# to twelfth rounds are such. A round in eco_grid_rounds only rebuilds
-# supply wiring by the level's eco_grid.tcl (the top's fourth), and one in
-# eco_edit_rounds makes the level's clock copies, slew buffers and delay
-# cells in place of the repair (the top's fifth, seventh, eighth, tenth,
-# eleventh and twelfth).
-# The settings are kept in a file among the stage's inputs.
+# at the slice), unless its settings make it another kind: a flavour round
+# only swaps cells for another flavour of the same cell and routes nothing
+# again; a keep-wires round removes only the changed nets' wires, and the
+# router then works incrementally; a grid round only rebuilds supply
+# wiring by the level's eco_grid.tcl; an edit round makes the clock
+# copies, slew buffers and delay cells that its settings name in place of
+# the repair. The level's eco.tcl holds the settings of every round.
 ECO_REPAIR ?= 1
-ECO_ROUNDS ?= $(if $(filter cpe_top,$(LEVEL)),12,1)
+ECO_ROUNDS := $(if $(filter 1,$(ECO_REPAIR)),$(words $(wildcard flow/$(LEVEL)/eco_round_*.tcl)),1)
 
-# A round whose database exists and whose stamp holds the stage's input
-# hash is not run again, so an interrupted stage resumes at its first
-# unfinished round.
-ECO_COMMAND = for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	round_db=$(BUILD)/6_eco_$$round.odb; [ $$round -eq $(ECO_ROUNDS) ] && round_db=$(BUILD)/6_eco.odb; \
-	if [ -f $$round_db ] && [ "$$(cat $(STAMPS)/eco_round_$$round.md5 2>/dev/null)" = "$$hash" ]; then \
+# Each round keeps a stamp of its own: the md5 of the stage's inputs
+# without the rounds' settings files, chained through every round up to
+# it with that round's number and settings file. A round whose database
+# exists and whose stamp holds that hash is not run again, so an
+# interrupted stage resumes at its first unfinished round, and a round
+# added or changed runs again with the rounds after it only.
+ECO_INPUTS  = $(filter-out flow/$(LEVEL)/eco_round_%,$(call stage_inputs,eco,6_route.odb))
+ECO_COMMAND = test $(ECO_ROUNDS) -ge 1 || { echo "eco: no flow/$(LEVEL)/eco_round_N.tcl"; exit 1; }; \
+	chain=$$({ md5sum $(ECO_INPUTS) && echo "threads $(STAGE_THREADS) repair $(ECO_REPAIR)"; } | md5sum | cut -c1-32) || exit 1; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	settings=flow/$(LEVEL)/eco_round_$$round.tcl; \
+	if [ $(ECO_REPAIR) = 1 ] && [ ! -f $$settings ]; then echo "eco: $$settings is missing"; exit 1; fi; \
+	chain=$$({ echo "$$chain round $$round"; if [ -f $$settings ]; then cat $$settings; fi; } | md5sum | cut -c1-32); \
+	if [ -f $(BUILD)/6_eco_$$round.odb ] && [ "$$(cat $(STAMPS)/eco_round_$$round.md5 2>/dev/null)" = "$$chain" ]; then \
 		echo "eco round $$round: inputs unchanged"; continue; \
 	fi; \
 	rm -f $(STAMPS)/eco_round_$$round.md5; \
-	export FLOW_ECO_ROUND=$$round FLOW_ECO_ROUNDS=$(ECO_ROUNDS) FLOW_ECO_REPAIR=$(ECO_REPAIR); \
+	echo "eco round $$round: running"; \
+	export FLOW_ECO_ROUND=$$round FLOW_ECO_REPAIR=$(ECO_REPAIR); \
 	$(OPENROAD) flow/common/eco_extract.tcl > $(REPORTS)/6_eco_extract_$$round.log 2>&1 \
 		|| { tail -n 5 $(REPORTS)/6_eco_extract_$$round.log; exit 1; }; \
 	$(OPENROAD) flow/common/eco.tcl > $(REPORTS)/6_eco_$$round.log 2>&1 \
 		|| { tail -n 5 $(REPORTS)/6_eco_$$round.log; exit 1; }; \
-	echo $$hash > $(STAMPS)/eco_round_$$round.md5; \
-	done
+	echo $$chain > $(STAMPS)/eco_round_$$round.md5; \
+	done; \
+	cp -f $(BUILD)/6_eco_$(ECO_ROUNDS).odb $(BUILD)/6_eco.odb
 
 eco: route
 	@mkdir -p $(BUILD)

@@ -14,11 +14,11 @@ file mkdir $report_dir
 
 set stage_start [clock seconds]
 
-# Each round starts from the last one's database, the first from the route
+# Each round starts from the last one's database, the first from the
+# route, and writes its own; make copies the last round's to 6_eco.odb
 set round  $::env(FLOW_ECO_ROUND)
-set rounds $::env(FLOW_ECO_ROUNDS)
 set input  [expr {$round == 1 ? "6_route" : "6_eco_[expr {$round - 1}]"}]
-set output [expr {$round == $rounds ? "6_eco" : "6_eco_$round"}]
+set output 6_eco_$round
 
 set ::clock_tree_built 1
 read_db $build_dir/$input.odb
@@ -38,19 +38,20 @@ set eco_split_clock_nets 0
 # the SDC's clock path limit
 set eco_split_slew_limit 60
 set eco_shift_hold 0
-set eco_flavour_rounds {}
-set eco_keep_wires_rounds {}
-set eco_grid_rounds {}
-set eco_edit_rounds {}
+# The round's kind, which its own settings file sets
+set eco_flavour    0
+set eco_keep_wires 0
+set eco_grid       0
+set eco_edit       0
 set eco_clock_copies {}
 set eco_midpoint_buffer {}
 set eco_clock_midpoints 0
 set eco_clock_delays {}
 set eco_stronger_driver {}
 set eco_route_blockages {}
-set eco_setup_role_rounds {}
+set eco_setup_role 0
 set eco_hold_uncertainty {}
-set eco_hold_role_rounds {}
+set eco_hold_role 0
 set eco_clock_rule_off 0
 set eco_data_delays {}
 set detail_route_passes {}
@@ -59,6 +60,15 @@ source flow/$level/route.tcl
 # margins here than at global route, in its own eco.tcl
 if {[file exists flow/$level/eco.tcl]} {
     source flow/$level/eco.tcl
+}
+# and each round has a settings file of its own, flow/LEVEL/eco_round_N.tcl,
+# which make hashes into that round's stamp alone, so that a round added
+# or changed leaves the earlier rounds' results standing
+set round_settings flow/$level/eco_round_$round.tcl
+if {[file exists $round_settings]} {
+    source $round_settings
+} elseif {$::env(FLOW_ECO_REPAIR)} {
+    error "eco: $round_settings is missing"
 }
 if {![info exists eco_slew_margin]} {
     set eco_slew_margin $slew_margin
@@ -122,7 +132,7 @@ if {$eco_clock_rule_off} {
 # A grid round changes only supply wiring, by the level's eco_grid.tcl,
 # and repairs nothing. The next round extracts and repairs with the new
 # grid in place.
-set grid_round [expr {$round in $eco_grid_rounds}]
+set grid_round $eco_grid
 if {$grid_round} {
     source flow/$level/eco_grid.tcl
 }
@@ -161,8 +171,8 @@ foreach inst [$block getInsts] {
 # incremental mode, whose end removes the wires of every net that a
 # changed cell touches: the first flavour round of run 25 left 633 nets
 # without a wire that way.
-set flavour_round [expr {$::env(FLOW_ECO_REPAIR) && $round in $eco_flavour_rounds}]
-set edit_round    [expr {$::env(FLOW_ECO_REPAIR) && $round in $eco_edit_rounds}]
+set flavour_round [expr {$::env(FLOW_ECO_REPAIR) && $eco_flavour}]
+set edit_round    [expr {$::env(FLOW_ECO_REPAIR) && $eco_edit}]
 set repair_round  [expr {$::env(FLOW_ECO_REPAIR) && !$grid_round && !$edit_round}]
 
 # Only new and changed cells move, so that the rest of the layout stays
@@ -190,10 +200,9 @@ proc legalize_changed {} {
     }
     check_placement -verbose
 }
-# Routing blockages that the level's eco.tcl lists for this round, as
-# layer names and a box in um, are made before the global router reads
-# the block, and removed once the round is routed, so that the database
-# carries none
+# Routing blockages that the round's settings list, as layer names and a
+# box in um, are made before the global router reads the block, and
+# removed once the round is routed, so that the database carries none
 set tech [[ord::get_db] getTech]
 set dbu  [$block getDbUnitsPerMicron]
 set round_blockages {}
@@ -238,16 +247,16 @@ if {$flavour_round} {
     foreach {name from to} $swapped {
         puts "eco:   $name $from -> $to"
     }
-    # In a round of eco_setup_role_rounds, setup repair reads the slow
+    # In a round with eco_setup_role set, setup repair reads the slow
     # corner's derates alone, as sign-off times setup at SS; hold repair
     # keeps both corners' (eco_repair::role_derates).
     set sdc_file constraints/$level.func.sdc
     proc setup_repair {} {
-        if {$::round in $::eco_setup_role_rounds} {
+        if {$::eco_setup_role} {
             eco_repair::role_derates $::sdc_file slow
         }
         repair_timing -setup -setup_margin $::setup_margin -skip_last_gasp {*}$::setup_repair_options
-        if {$::round in $::eco_setup_role_rounds} {
+        if {$::eco_setup_role} {
             eco_repair::role_derates $::sdc_file {slow fast}
         }
     }
@@ -256,15 +265,15 @@ if {$flavour_round} {
     if {$hold_repair} {
         unset_dont_use {HB*xp67_ASAP7*}
         set_dont_use $hold_barred_cells
-        # Register clock pins that the level's eco.tcl gives a larger
+        # Register clock pins that the round's settings give a larger
         # hold uncertainty for this repair alone (pin patterns, then the
         # uncertainty in ps, in place of the SDC's)
-        # In a round of eco_hold_role_rounds, hold repair reads the fast
+        # In a round with eco_hold_role set, hold repair reads the fast
         # corner's derates alone, as sign-off times hold at FF: under both
         # corners' it read the capture clock at FF 1.113 late for 1.05,
         # and left hold misses that its setup margin then barred (run 27,
         # round 6: 66 endpoints left, sign-off's worst +3.4 ps).
-        if {$round in $eco_hold_role_rounds} {
+        if {$eco_hold_role} {
             eco_repair::role_derates $sdc_file fast
         }
         set held_pins {}
@@ -290,7 +299,7 @@ if {$flavour_round} {
         if {[llength $held_pins] > 0} {
             unset_clock_uncertainty -hold $held_pins
         }
-        if {$round in $eco_hold_role_rounds} {
+        if {$eco_hold_role} {
             eco_repair::role_derates $sdc_file {slow fast}
         }
         set_dont_use {HB*xp67_ASAP7*}
@@ -449,7 +458,7 @@ if {!$flavour_round && !$grid_round} {
 # afresh. On the top's routed ECO database, the router kept every wire
 # and took its 20 markers to 14 in four passes of about 5 minutes (a
 # probe, run 26).
-set keep_wires [expr {$round in $eco_keep_wires_rounds}]
+set keep_wires $eco_keep_wires
 if {$reshaped > 0} {
     # the repaired database, before its wires are removed
     write_db $build_dir/6_eco_repaired_$round.odb

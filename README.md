@@ -91,7 +91,7 @@ platform is read where it is installed (`$FLOW_HOME/platforms/asap7`).
 | Command | What it does |
 |---|---|
 | `make check` | The test command: bench, coverage and mutants through `signoff`, the latency, four-state and scan shift simulations, the technology check and its bad input, the two-arc view case in both timers and its bad input, the slice through placement with its floorplan check, and `signoff --early` on both levels |
-| `make place LEVEL=cpe_slice` | One level up to a stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `abstract`); `ECO_REPAIR=0` leaves out the ECO's repair, `ECO_ROUNDS` sets its rounds (twelve at the top, one at the slice) |
+| `make place LEVEL=cpe_slice` | One level up to a stage (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `abstract`); `ECO_REPAIR=0` leaves out the ECO's repair; the ECO has a round for each `flow/LEVEL/eco_round_N.tcl` (twelve at the top, two at the slice), each with a stamp of its own, and `ECO_ROUNDS=N` runs the first N only |
 | `make views LEVEL=cpe_slice` | The hand-off views of a level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
 | `make signoff` | Both levels to their views, `signoff run` of the slice and then the top, the sum of both levels' IR drops, and the project's own scripts |
 | `make checks LEVEL=...`, `make checks-bad` | Clock layers, clock skew and insertion delay within each clock, SLVT share, cells by kind, and each on its bad input |
