@@ -237,7 +237,9 @@ SLVT_PCT     := 28
 
 # Skew within 5% of the 909 ps period, within each clock. Insertion delay
 # under 400 ps keeps the derate spread on the tree (1.113 late, 0.95
-# early) near 65 ps.
+# early) near 65 ps. The slice's tree is measured on its own; the top's
+# clock pins are measured with every slice's leaves in the flat design,
+# by checks-top, since the top is balanced against the slices' trees.
 SKEW_PS      ?= 45
 INSERTION_PS ?= 400
 OPENROAD_CHECK := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -248,7 +250,7 @@ checks: final
 	CHECK_DB=$(BUILD)/7_final.odb CHECK_REPORT=$(CHECKS)/clock_layers.rpt \
 		$(OPENROAD_CHECK) checks/clock_layers.tcl > $(CHECKS)/clock_layers.log 2>&1 || status=1; \
 	tail -n 1 $(CHECKS)/clock_layers.log; \
-	for corner in slow fast; do \
+	for corner in $(if $(filter cpe_slice,$(LEVEL)),slow fast); do \
 		CHECK_LEVEL=$(LEVEL) CHECK_DB=$(BUILD)/7_final.odb CHECK_SPEF=$(BUILD)/7_final.$$corner.spef \
 		CHECK_CORNER=$$corner CHECK_SKEW_PS=$(SKEW_PS) CHECK_INSERTION_PS=$(INSERTION_PS) \
 		CHECK_REPORT=$(CHECKS)/clock_tree_$$corner.rpt \
@@ -305,7 +307,8 @@ checks-bad: final
 
 # checks-top: plain channels and utilization on the top's latest database
 # and the slice's floorplan, flat timing of both levels in each mode,
-# setup at slow and hold at fast, from the FLAT_STAGE files (netlist and
+# setup at slow and hold at fast, the flat design's clock skew and
+# insertion delay at both corners, from the FLAT_STAGE files (netlist and
 # SPEF per corner), and the top's final netlist and SDC linked with the
 # slice's LEF and Liberty views. checks-top-bad runs each check on its
 # faulted input from tests/cases, which it must reject. placed-views
@@ -345,6 +348,9 @@ checks-top:
 			$(call top_check,flat_$${mode}_$${corner},FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) $(FLAT_SESSION) checks/flat_timing.tcl) \
 		done; \
 	done; \
+	for corner in slow fast; do \
+		$(call top_check,flat_clock_$${corner},FLAT_CHECK=clock FLAT_MODE=func FLAT_CORNER=$$corner FLAT_STAGE=$(FLAT_STAGE) FLAT_SKEW_PS=$(SKEW_PS) FLAT_INSERTION_PS=$(INSERTION_PS) $(FLAT_SESSION) checks/flat_timing.tcl) \
+	done; \
 	$(call top_check,views,REPORT_DIR=$(CHECK_LOGS)/views tests/views/run.sh build/cpe_slice/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib) \
 	for corner in slow fast; do \
 		$(call top_check,views_link_$${corner},CHECK_CORNER=$$corner CHECK_REPORT=$(CHECK_LOGS)/views_link_$$corner.rpt $(CHECK_SESSION) checks/views_link.tcl) \
@@ -366,6 +372,12 @@ checks-top-bad:
 	$(call bad_check,utilization_top,CHECK_DB=$(CHECK_LOGS)/bad/top.odb $(CHECK_SESSION) checks/utilization.tcl,notch row_density) \
 	tests/cases/flat_timing_bad.sh build/cpe_slice $(FLAT_STAGE) $(CHECK_LOGS)/bad/slice; \
 	$(call bad_check,flat_timing,FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=$(FLAT_STAGE) FLAT_SLICE_DIR=$(CHECK_LOGS)/bad/slice FLAT_REPORT_DIR=$(CHECK_LOGS)/bad $(FLAT_SESSION) checks/flat_timing.tcl,annotation) \
+	tests/cases/flat_clock_bad.sh build/cpe_top $(FLAT_STAGE) $(CHECK_LOGS)/bad/top > $(CHECK_LOGS)/bad/flat_clock_fault.log 2>&1 \
+		|| { echo "checks-top-bad: flat_clock_bad.sh failed"; status=1; }; \
+	$(call bad_check,flat_clock,FLAT_CHECK=clock FLAT_MODE=func FLAT_CORNER=slow FLAT_STAGE=$(FLAT_STAGE) FLAT_TOP_DIR=$(CHECK_LOGS)/bad/top FLAT_REPORT_DIR=$(CHECK_LOGS)/bad/top FLAT_SKEW_PS=$(SKEW_PS) FLAT_INSERTION_PS=$(INSERTION_PS) $(FLAT_SESSION) checks/flat_timing.tcl,clk_skew) \
+	register=$$(sed -n 's/^flat_clock_bad_register //p' $(CHECK_LOGS)/bad/flat_clock_fault.log); \
+	grep "^FAIL  clk_skew" $(CHECK_LOGS)/bad/flat_clock.log | grep -q -F ", $$register/CLK to " \
+		|| { echo "checks-top-bad: flat_clock did not name $$register as the earliest clock pin"; status=1; }; \
 	tests/cases/views_bad.sh $(CHECK_LOGS)/bad/views > $(CHECK_LOGS)/bad/views_fault.log 2>&1; \
 	REPORT_DIR=$(CHECK_LOGS)/bad/views/fast tests/views/run.sh $(CHECK_LOGS)/bad/views/fast/cpe_slice.fast.lib build/cpe_slice/cpe_slice.slow.lib \
 		> $(CHECK_LOGS)/bad/views_fast.log 2>&1 && { echo "checks-top-bad: views passed its faulted fast view"; status=1; }; \

@@ -4,6 +4,10 @@
 
 # FLAT_MODE=func FLAT_CORNER=slow [FLAT_STAGE=7_final] sta -no_init -no_splash -exit checks/flat_timing.tcl
 # One mode and one corner a session: setup at slow, hold at fast.
+# FLAT_CHECK=clock measures the clock tree of the flat design in place of
+# the slack: skew and insertion delay over every register and memory clock
+# pin, the top's and the slices' alike, against FLAT_SKEW_PS and
+# FLAT_INSERTION_PS.
 
 set mode       $::env(FLAT_MODE)
 set corner     $::env(FLAT_CORNER)
@@ -11,7 +15,8 @@ set stage      [expr {[info exists ::env(FLAT_STAGE)] ? $::env(FLAT_STAGE) : "7_
 set top_dir    [expr {[info exists ::env(FLAT_TOP_DIR)] ? $::env(FLAT_TOP_DIR) : "build/cpe_top"}]
 set slice_dir  [expr {[info exists ::env(FLAT_SLICE_DIR)] ? $::env(FLAT_SLICE_DIR) : "build/cpe_slice"}]
 set report_dir [expr {[info exists ::env(FLAT_REPORT_DIR)] ? $::env(FLAT_REPORT_DIR) : "$top_dir/reports"}]
-set report     $report_dir/flat_${mode}_${corner}.rpt
+set flat_check [expr {[info exists ::env(FLAT_CHECK)] ? $::env(FLAT_CHECK) : "slack"}]
+set report     [expr {$flat_check eq "clock" ? "$report_dir/flat_clock_${corner}.rpt" : "$report_dir/flat_${mode}_${corner}.rpt"}]
 
 set failures 0
 
@@ -27,8 +32,8 @@ proc finish {} {
     exit [expr {$::failures == 0 ? 0 : 1}]
 }
 
-if {$corner ni {slow fast} || $mode ni {func shift}} {
-    verdict arguments 0 "mode $mode, corner $corner"
+if {$corner ni {slow fast} || $mode ni {func shift} || $flat_check ni {slack clock}} {
+    verdict arguments 0 "mode $mode, corner $corner, check $flat_check"
     finish
 }
 set library [dict get {slow SS fast FF} $corner]
@@ -183,6 +188,98 @@ if {$unannotated < 0 || $partial < 0} {
 } else {
     verdict annotation [expr {$unannotated == 0 && $partial == 0}] \
         "$unannotated unannotated and $partial partially annotated drivers, $floating without loads left out"
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion delay is the late latency of the rising edge at each register
+# and memory clock pin of the flat design, and skew is its spread within
+# each clock, as the slice's own check measures them. The slices' pins
+# count here through their own trees, so that the top's registers and
+# every slice's leaves are judged as one tree.
+proc clock_tree_check {} {
+    set skew_limit      $::env(FLAT_SKEW_PS)
+    set insertion_limit $::env(FLAT_INSERTION_PS)
+    set prefixes [lmap slice $::slices {string cat $slice /}]
+    set lines {}
+    foreach clock [lsort -command {apply {{a b} {string compare [get_name $a] [get_name $b]}}} [all_clocks]] {
+        set clock_name [get_name $clock]
+        set groups [dict create]
+        foreach pin [sta::all_registers -clock_pins -clock $clock] {
+            set name [get_full_name $pin]
+            set late [get_property $pin arrival_max_rise]
+            if {![string is double -strict $late] || $late > 1e6} {
+                verdict clock_arrival 0 "no $clock_name arrival at $name"
+                return
+            }
+            set group top
+            foreach prefix $prefixes {
+                if {[string first $prefix $name] == 0} {
+                    set group [string range $prefix 0 end-1]
+                    break
+                }
+            }
+            dict lappend groups $group [list $late $name]
+            dict lappend groups all [list $late $name]
+        }
+        if {![dict exists $groups all]} {
+            verdict clock_pins 0 "no register clock pin of $clock_name"
+            return
+        }
+        set slice_groups [lsort [lsearch -all -inline -not -regexp [dict keys $groups] {^(all|top)$}]]
+        foreach group [concat all top $slice_groups] {
+            if {![dict exists $groups $group]} {
+                continue
+            }
+            set sorted [lsort -real -index 0 [dict get $groups $group]]
+            set first  [lindex $sorted 0]
+            set last   [lindex $sorted end]
+            set sum 0.0
+            foreach entry $sorted {
+                set sum [expr {$sum + [lindex $entry 0]}]
+            }
+            lappend lines [format "%-6s %-24s %6d %9.1f %9.1f %9.1f %7.1f  %s .. %s" $clock_name $group \
+                               [llength $sorted] [lindex $first 0] [expr {$sum / [llength $sorted]}] \
+                               [lindex $last 0] [expr {[lindex $last 0] - [lindex $first 0]}] \
+                               [lindex $first 1] [lindex $last 1]]
+        }
+        set sorted [lsort -real -index 0 [dict get $groups all]]
+        set low  [lindex $sorted 0]
+        set high [lindex $sorted end]
+        set skew [expr {[lindex $high 0] - [lindex $low 0]}]
+        dict set ::clock_figures $clock_name [list $skew [lindex $high 0] [lindex $low 1] [lindex $high 1]]
+    }
+    set channel [open $::report w]
+    puts $channel [format "%-14s %s" corner $::corner]
+    puts $channel [format "%-14s %s" stage $::stage]
+    puts $channel [format "%-14s %s" analysis "late rising arrival at every register and memory clock pin, flat"]
+    puts $channel [format "%-14s %.1f ps" skew_limit $skew_limit]
+    puts $channel [format "%-14s %.1f ps" insertion_limit $insertion_limit]
+    puts $channel ""
+    puts $channel [format "%-6s %-24s %6s %9s %9s %9s %7s  %s" clock sinks pins min mean max spread "earliest .. latest"]
+    puts $channel [join $lines \n]
+    close $channel
+    dict for {clock_name figures} $::clock_figures {
+        lassign $figures skew insertion low_pin high_pin
+        verdict ${clock_name}_skew [expr {$skew <= $skew_limit}] \
+            [format "%.1f ps, limit %.1f, %s to %s, in %s" $skew $skew_limit $low_pin $high_pin $::report]
+        verdict ${clock_name}_insertion [expr {$insertion <= $insertion_limit}] \
+            [format "%.1f ps at %s, limit %.1f" $insertion $high_pin $insertion_limit]
+    }
+}
+
+if {$flat_check eq "clock"} {
+    foreach name {FLAT_SKEW_PS FLAT_INSERTION_PS} {
+        if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+            verdict arguments 0 "$name is not set"
+            finish
+        }
+    }
+    set clock_figures [dict create]
+    clock_tree_check
+    finish
 }
 
 # ----------------------------------------------------------------------------

@@ -905,13 +905,39 @@ its 961 trunk nets below M5, and its routed slice 221, with 3.2 um of such
 wire per net at the median (run 30). Holding the detailed router to M5 and above for every net finds
 no path to the M1 pins (DRT-0255, run 29).
 
-Skew and insertion delay are measured within each clock, over the clock
-pins of the level's registers and memories, at SS and FF. The limits are
-45 ps of skew, 5% of the 909 ps period, and 400 ps of insertion delay,
-which keeps the spread of the late and early derates on the tree near
-65 ps. The top's ``clk`` tree misses both (run 29): 180.4 ps of skew and
-624.1 to 804.5 ps of insertion at SS, because it carries the slices'
-insertion delay and the registers clocked early or late on purpose above.
+Skew and insertion delay are measured within each clock as the late
+arrival of the rising edge at the clock pins of registers and memories, at
+SS and FF. The slice's tree is measured on the slice
+(``checks/clock_tree.tcl``). The top's tree is balanced against the
+slices' trees, so it is measured over the flat design, the top's
+registers and every slice's registers and memories alike
+(``checks/flat_timing.tcl`` with ``FLAT_CHECK=clock``). The limits are the
+same at both levels: 45 ps of skew and 400 ps of insertion delay.
+
+The skew limit follows from the timing budget. Paths inside a slice,
+inside the top and between the two are timed against the same 909 ps
+period with the same 27 ps of setup uncertainty, which holds jitter and
+margin but no skew. The port budgets between the levels (Table 23, and the
+slice's 250 ps input budget) count from the mean clock arrival over the
+flat design. A clock pin that sees the edge δ after the mean moves every
+path that it launches or captures by δ against its budget, and 5% of the
+period, within 22.5 ps of the mean either way, is the share that the
+budgets set aside for it. Insertion delay under 400 ps keeps the spread
+of the late and early derates on a tree (1.113 late, 0.95 early at SS)
+near 65 ps.
+
+Neither top limit is met. Over run 29's flat design the ``clk`` skew is
+186.3 ps at SS and 110.4 ps at FF, and the insertion delay reaches
+810.5 ps at SS (flat clock check on runs 26 and 29, run 31). The top's
+own registers spread from 624.1 to 804.5 ps at SS, with the registers
+clocked early or late on purpose above among them, and the six slices'
+mean arrivals lie 64.7 ps apart, from 721.2 to 785.9 ps, after the top's
+ECO rounds. Each slice adds its own 48.8 ps of skew. The insertion delay
+cannot come under 400 ps with this floorplan: the slice's own tree takes
+313.0 to 356.5 ps from its ``clk`` pin at SS (run 30's clean build), and
+the clock reaches the slices' ``clk`` pins 333.9 to 426.3 ps after the
+top's ``clk`` port at SS, early and late (Table 19). The 400 ps limit was
+set for a level's own tree.
 
 11. Power grid
 ==============
