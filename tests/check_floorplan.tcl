@@ -195,16 +195,34 @@ foreach net [$block getNets] {
     }
 }
 
-# Routing layer settings in the flow's scripts
+# Routing layer settings in the flow's scripts: set_routing_layers with
+# literal layers, and the layer variables that the route stage passes to
+# it (signal_layers, a range, and trunk_layers, a list). The level must
+# set its signal layers, or the check has nothing to judge.
+set signal_settings 0
 foreach script [glob -nocomplain flow/common/*.tcl flow/$level/*.tcl] {
     set channel [open $script]
     set text    [read $channel]
     close $channel
+    set uppers {}
     foreach {match upper} [regexp -all -inline {set_routing_layers[^\n]*?-(?:signal|clock)\s+M\d-(M\d)} $text] {
+        lappend uppers $upper
+    }
+    foreach {match upper} [regexp -all -inline -line {^\s*set\s+signal_layers\s+M\d-(M\d)\s*$} $text] {
+        lappend uppers $upper
+        incr signal_settings
+    }
+    foreach {match layers} [regexp -all -inline -line {^\s*set\s+trunk_layers\s+\{([^\}]*)\}} $text] {
+        lappend uppers {*}$layers
+    }
+    foreach upper $uppers {
         if {[layer_number $upper] > [layer_number $top_layer]} {
             lappend bad_layers "$script routes to $upper"
         }
     }
+}
+if {$signal_settings == 0} {
+    lappend bad_layers "no 'set signal_layers' in flow/$level"
 }
 verdict routing_layers [expr {[llength $bad_layers] == 0}] \
     "signals to $top_layer, supplies to $top_supply_layer [lrange $bad_layers 0 2]"
