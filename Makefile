@@ -281,6 +281,8 @@ checks-bad: final
 	@leaf=$$(sed -n 's/^clock_trunk_low_leaf //p' $(BAD)/clock_trunk_low.log); \
 	sed -n '/^leaf_ruled/,/^$$/p' $(BAD)/clock_layers.rpt | grep -q -F " $$leaf" \
 		|| { echo "checks-bad: clock_layers missed the rule on leaf net $$leaf"; exit 1; }
+	@grep -q "^rule_narrow .*M5" $(BAD)/clock_layers.rpt \
+		|| { echo "checks-bad: clock_layers missed the clock rule's narrow spacing on M5"; exit 1; }
 	CASE_DB=$(BUILD)/7_final.odb CASE_OUT=$(BAD)/clock_tree_skewed.odb \
 		$(OPENROAD_CHECK) tests/cases/clock_tree_skewed.tcl > $(BAD)/clock_tree_skewed.log 2>&1
 	! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(BAD)/clock_tree_skewed.odb CHECK_SPEF=$(BUILD)/7_final.slow.spef \

@@ -174,6 +174,40 @@ puts $channel [format "%-14s %d of %d leaf nets with a non-default rule" leaf_ru
 foreach name [lsort $ruled_leaves] {
     puts $channel [format "%-14s %s" "" $name]
 }
+
+# The rule's spacing on each routing layer. On the trunk layers, from the
+# trunk's bottom layer up to the highest layer that the rule names, it
+# must be at least twice the layer's own; below, it is reported as it
+# stands (0 takes the layer's own).
+set narrow_layers {}
+set rule_object [$block findNonDefaultRule $clock_rule]
+if {$rule_object eq "NULL"} {
+    lappend narrow_layers "no rule $clock_rule in the database"
+} else {
+    set top_ruled 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$rule_object getLayerRule $layer] ne "NULL"
+            && [[$rule_object getLayerRule $layer] getSpacing] > 0} {
+            set top_ruled [expr {max($top_ruled, [$layer getRoutingLevel])}]
+        }
+    }
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_ruled} {
+            continue
+        }
+        set layer_rule [$rule_object getLayerRule $layer]
+        set spacing [expr {$layer_rule eq "NULL" ? 0 : [$layer_rule getSpacing]}]
+        puts $channel [format "%-14s %s spacing %.3f um, the layer's own %.3f um" rule_layer [$layer getName] \
+                           [expr {double($spacing) / $units}] [expr {double([$layer getSpacing]) / $units}]]
+        if {[$layer getRoutingLevel] >= $bottom_level && $spacing < 2 * [$layer getSpacing]} {
+            lappend narrow_layers [$layer getName]
+        }
+    }
+    if {$top_ruled < $bottom_level} {
+        lappend narrow_layers "no trunk layer in $clock_rule"
+    }
+}
+puts $channel [format "%-14s %s" rule_narrow [expr {[llength $narrow_layers] ? $narrow_layers : "none"}]]
 puts $channel ""
 
 puts $channel [format "%-60s %8s %8s %8s %8s  %s" net wires vias access below layers_um]
@@ -245,11 +279,11 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 
 puts $channel ""
 set verdict [expr {$failed_nets == 0 && $unrouted == 0 && $checked > 0 && [llength $ruleless] == 0
-                   && [llength $ruled_leaves] == 0 ? "PASS" : "FAIL"}]
-puts $channel [format "%-14s %d of %d trunk nets with wires below %s, %d unrouted, %d trunk nets without %s, %d leaf nets with a rule" \
+                   && [llength $ruled_leaves] == 0 && [llength $narrow_layers] == 0 ? "PASS" : "FAIL"}]
+puts $channel [format "%-14s %d of %d trunk nets with wires below %s, %d unrouted, %d trunk nets without %s, %d leaf nets with a rule, rule narrow on {%s}" \
     $verdict $failed_nets [llength $trunk_nets] $clock_trunk_bottom_layer $unrouted [llength $ruleless] $clock_rule \
-    [llength $ruled_leaves]]
+    [llength $ruled_leaves] [join $narrow_layers {, }]]
 close $channel
 
-puts "clock_layers: $verdict, $failed_nets of [llength $trunk_nets] trunk nets below $clock_trunk_bottom_layer, $unrouted unrouted, [llength $ruleless] trunk nets without $clock_rule, [llength $ruled_leaves] leaf nets with a rule ($report)"
+puts "clock_layers: $verdict, $failed_nets of [llength $trunk_nets] trunk nets below $clock_trunk_bottom_layer, $unrouted unrouted, [llength $ruleless] trunk nets without $clock_rule, [llength $ruled_leaves] leaf nets with a rule, rule narrow on {[join $narrow_layers {, }]} ($report)"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

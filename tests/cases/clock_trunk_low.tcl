@@ -57,4 +57,17 @@ if {$leaf eq "" || $leaf eq "NULL"} {
 $leaf setNonDefaultRule [lindex $rules 0]
 puts "clock_trunk_low: rule [[lindex $rules 0] getName] put on leaf net [$leaf getName]"
 puts "clock_trunk_low_leaf [$leaf getName]"
+
+# the clock rule's spacing on M5 down to the layer's own
+set clock_route_rule [$block findNonDefaultRule CLOCK_1W2S]
+if {$clock_route_rule eq "NULL"} {
+    error "clock_trunk_low: no rule CLOCK_1W2S in the block"
+}
+set m5 [$tech findLayer M5]
+set m5_rule [$clock_route_rule getLayerRule $m5]
+if {$m5_rule eq "NULL"} {
+    error "clock_trunk_low: CLOCK_1W2S has no rule on M5"
+}
+$m5_rule setSpacing [$m5 getSpacing]
+puts "clock_trunk_low: CLOCK_1W2S spacing on M5 set to the layer's own"
 write_db $::env(CASE_OUT)
