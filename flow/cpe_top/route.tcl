@@ -14,9 +14,14 @@ set trunk_layers  {M5 M6}
 # 25,991, 8,802, 7,826, 4,188, 3,529 and 3,208 markers after its first
 # six passes, most of them on M2 to M4 in the curve store beside the
 # corner, where the top's cells crowd the spine; with it on M5 to M7 only,
-# 23,670, 5,514, 4,591 and 810 after its first four (run 31). The
+# 23,670, 5,514, 4,591, 810 and 0 after its fifteenth (run 31). The
 # route stage finds this rule in the database and puts it on the trunk
-# nets.
+# nets. The rule must stand before pin access, since the detailed router
+# keeps the rule that it read there: narrowed only as the router started,
+# it routed as with the full rule (run 31). With this rule, repair at
+# global route runs far slower in the global router's incremental
+# updates: the clean build's repair had not ended after 50 minutes, where
+# it takes about 9 with the full rule (run 31).
 set top_rule_layers {M5 M6 M7}
 if {[$block findNonDefaultRule $clock_route_rule] ne "NULL"} {
     error "route: $clock_route_rule is already in the database"
