@@ -241,15 +241,20 @@ figure and the run that measured it.
        hold at the quote port's registers with 20 ps of uncertainty (run
        28), and put a delay cell at the input of its ``out_valid``
        register (run 29).
-     - Flat timing (``checks/flat_timing.tcl``) and the clock-tree check
-       (``checks/clock_tree.tcl``). In run 29 flat timing passes in both
+     - Flat timing (``checks/flat_timing.tcl``), its flat clock-tree
+       measurement (``FLAT_CHECK=clock``, run 31) and the slice's
+       clock-tree check (``checks/clock_tree.tcl``). In run 29 flat timing passes in both
        modes at SS and FF (hold +4.7 ps in mode ``func`` and +2.6 ps in
        mode ``shift`` at FF, setup +3.0 ps at SS). The clock-tree check
        judges each clock apart since run 29, and the top's ``clk`` reads
        180.4 ps of skew at SS and 106.5 ps at FF against 45 ps, with
        insertion up to 804.5 ps at SS against 400 ps. Run 28's 720.4 ps
        had mixed in the ``pclk`` registers. The slice's check reads 48.8
-       ps at SS (run 26). Open for the tree.
+       ps at SS (run 26). Measured over every ``clk`` pin of the flat
+       design, which the check at the top has done since run 31, run 29's
+       layout reads 186.3 ps at SS and 110.4 ps at FF, and the new RTL's
+       top, routed and before its ECO, 162.2 ps and 130.4 ps (run 31).
+       Open for the tree.
    * - C2
      - moderate
      - One book register stage in the spine serves each branch of three
@@ -337,8 +342,14 @@ figure and the run that measured it.
        and rejects a ruled leaf net of ``tests/cases/clock_trunk_low.tcl``.
        No trunk net of either signed-off layout carries the rule (run 29).
        The clean build's slice carries it on all 961 trunk nets and on no
-       leaf net, and its router ended with no marker (run 30). No top has
-       been routed this way yet.
+       leaf net, and its router ended with no marker (run 30). At the top,
+       double spacing on every layer left 3,208 markers after six router
+       passes in the crowded curve store, so the top's rule doubles
+       spacing on M5 to M7 only (no marker after fifteen passes in a
+       probe, run 31).
+       Since run 31 the report also holds the rule's spacing to at least
+       twice each layer's own from M5 up, and rejects the narrowed M5
+       spacing of the same bad input.
    * - C7
      - serious
      - With each slice counted at the 94.89 mW of its own sign-off, the

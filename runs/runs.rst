@@ -95,4 +95,10 @@ stopped before that stage.
    30    654b83c    slice     ECO, stopped       --           --              --      --        --      --                   30_trunk_guides_and_rule
    30    c576e53    slice     ECO, every net     -9.6         -9.6            +3.8    --        0       --                   30_trunk_guides_and_rule
    30    c576e53    slice     sign-off, FAIL     -1.2         -1.2            +10.8   --        0       --                   30_trunk_guides_and_rule
+   31    b0373f0    slice     ECO 2, probe       +0.1         0               +3.8    --        0       --                   31_round_stamps_flat_clock
+   31    b0373f0    slice     sign-off, probe    +4.6         0               +10.8   --        0       --                   31_round_stamps_flat_clock
+   31    6770d81    top       route, stopped     --           --              --      0         3,208   --                   31_round_stamps_flat_clock
+   31    6770d81    top       route, no rule     --           --              --      0         0       --                   31_round_stamps_flat_clock
+   31    6770d81    top       route, M5-M7 rule  --           --              --      0         0       --                   31_round_stamps_flat_clock
+   31    54ee214    slice     sign-off, PASS     +4.6         0               +10.8   --        0       --                   31_round_stamps_flat_clock
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

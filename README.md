@@ -35,6 +35,20 @@ trunk nets still have wire below M5, and its `signoff run` fails on one
 setup endpoint (-1.2 ps at SS) and four pins up to 96.2 ps of slew, with
 26 checks passed (runs/30).
 
+Run 31 gave each ECO round a settings file and a stamp of its own, so
+that a round can be added without running the earlier ones again, and
+added a second slice round of flavour swaps: on the clean build's slice a
+probe of it read setup +4.6 ps at SS and no pin over the slew limit in
+`signoff run`. The clean build's slice, built by `make` from committed
+files with both rounds, ends `signoff run` with SIGNOFF PASS, 28 checks
+passed (setup +4.6 ps at SS, hold +10.8 ps at FF); its own clock-tree,
+SLVT and cell checks pass, and its clock-layer check fails (229 of 961
+trunk nets below M5). The top's clock tree is now measured over the flat design,
+and the top's clock rule doubles spacing on M5 to M7 only, with which a
+probe of its detailed router ended with no marker (runs/31). The clean `make signoff` resumed with
+these changes: its slice ran both ECO rounds from committed files, and
+its top was in its route stage when run 31 was recorded.
+
 The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
 given its own registered select per 16 data bits, because the placed
 top's worst setup path ran from its one select (runs/13, section 13.4).
@@ -55,7 +69,7 @@ measured figure, with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted | runs/27, 7ab48ef |
+| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted (run 27); clean build's slice: setup +4.6 ps | runs/27 (7ab48ef), runs/31 (54ee214) |
 | Main clock, top | 909 ps | sign-off slack check passes: setup +3.0 ps at SS; flat timing +3.0 ps at SS in func mode, +329.5 ps in shift mode | runs/29, da486aa |
 | Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off slack check passes, +4.7 ps; flat timing +4.7 ps in func mode, +2.6 ps in shift mode | runs/27, runs/29 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
@@ -68,8 +82,8 @@ measured figure, with the run and commit that made it.
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.63% of the L used on the routed top, fill left out | runs/12, runs/27 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 586 to 587 and 1 of 62 (`pclk`), with 72 chains through the slices | runs/09, runs/29 (`scan_chains.rpt`) |
-| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top's `clk`: 180.4 ps at SS and 106.5 ps at FF, insertion 624.1 to 804.5 ps at SS; top's `pclk`: 1.7 ps | runs/26, runs/29, runs/30 (c576e53) |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; the clean build's finished slice: 229 of 961 below M5, the rule on all 961 (specification, section 10) | runs/29, runs/30 (98e5fb4), checks/clock_layers.tcl |
+| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top, over every `clk` pin of the flat design: 186.3 ps at SS and 110.4 ps at FF, insertion up to 810.5 ps at SS (run 29's layout), 162.2 ps and 130.4 ps, up to 865.3 ps (new RTL, routed without the rule, before its ECO, a probe); `pclk` 1.7 ps | runs/26, runs/30 (c576e53), runs/31 (ac64937) |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; the clean build's finished slice: 229 of 961 below M5, the rule on all 961; the top of the new RTL routed without the rule (a probe): 149 of 563 below M5 (specification, section 10) | runs/29, runs/30 (98e5fb4), runs/31, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/27 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 1.55% VDD, 1.20% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW | runs/29 |
 | Static IR drop, both levels at each slice | 2.5% | 1.956% VDD at slice 5, 1.594% VSS at slice 3 (`checks/ir_sum.py`) | runs/29 |
@@ -78,7 +92,7 @@ measured figure, with the run and commit that made it.
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; top (run 29): SIGNOFF PASS, 29 checks passed, DRC on 775 of 3,872 windows | runs/27, runs/29 |
+| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; clean build's slice (run 31): SIGNOFF PASS, 28 checks passed; top (run 29): SIGNOFF PASS, 29 checks passed, DRC on 775 of 3,872 windows | runs/27, runs/29 |
 
 
 ## Using it
@@ -129,7 +143,8 @@ run 30, on earlier slice views.
 | slice | placement | 6 min 1 s | 8 | run 30, clean build |
 | slice | clock tree | 7 min 21 s | 8 | run 30, clean build |
 | slice | route (global 16 min, detailed 1 h 15 min) | 1 h 32 min | 8 | run 30, clean build |
-| slice | ECO, one round routing every net | 1 h 56 min | 8 | run 30, clean build |
+| slice | ECO, first round routing every net | 1 h 56 min | 8 | run 30, clean build |
+| slice | ECO, second round of flavour swaps | 108 s | 8 | run 31, probe |
 | slice | final, views (one session a corner) | about 10 min | 4 | runs 26, 27 |
 | slice | `signoff run` | about 16 min | 4 | run 27 |
 | top | placement | 16 min 13 s | 8 | stage report |
@@ -179,9 +194,11 @@ run 30, on earlier slice views.
   derates alone and hold at the fast corner's (the top's ninth round did
   so in runs 28 and 29); the stages before the ECO still repair under
   both.
-- ECO rounds that keep wires (runs/26) route only the changed nets; the
-  top's first round still routes every signal net again, as run 25 built
-  it. The slice's round routes every net again since run 30, since its
+- Each ECO round has its own settings file (`flow/LEVEL/eco_round_N.tcl`)
+  and stamp since run 31. ECO rounds that keep wires (runs/26) route only
+  the changed nets; the top's first round still routes every signal net
+  again, as run 25 built it. The top's rounds 5 to 12 were written for
+  the layouts of runs 26 to 29 and have not been run on the new RTL. The slice's round routes every net again since run 30, since its
   keep-wires form stopped on DRT-1231 at an untouched scan-enable pin.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
@@ -191,21 +208,29 @@ run 30, on earlier slice views.
   today. Their stages ran at varying thread counts and by their stage
   commands, and the flow, the slice's ECO and the top's RTL have changed
   since (run 30). A clean `make signoff` of the current flow was started
-  in run 30 and had reached the slice's ECO when this was written. At the
-  stage times above it takes about 12 hours, against the 5 hours aimed
-  at. The top's LEF and Liberty views of run 29 were built by its
+  in run 30 and resumed from its stamps in run 31; its slice is built with
+  both ECO rounds, and its top was in its route stage when this was
+  written. At the stage times above it takes about 12 hours, against the
+  5 hours aimed at, and it has not ended. The top's LEF and Liberty views of run 29 were built by its
   abstract stage into a folder of their own. `make power-sources` and
   `make checks LEVEL=cpe_top` build their stage chains first.
 - Clock skew and insertion delay, judged within each clock: the signed-off
   slice's own check reads 48.8 ps of skew at SS against 45 ps (sign-off's
   clock checks pass), and the clean build's slice 43.5 ps, which passes
-  (runs/30); the top's `clk` reads 180.4 ps at SS and 106.5 ps at FF,
-  with insertion from 624.1 to 804.5 ps at SS against 400 ps (run 29).
-  The top's tree carries the slices' insertion delay and the registers
-  clocked early or late on purpose, and is not balanced over every `clk`
-  sink of the flat design; the tree and route stages were not run again
-  in runs 27 to 29. Until run 28 the check mixed the `pclk` registers
-  (85 ps) into the `clk` figure, which then read 720.4 ps.
+  (runs/30). The top is judged over every `clk` pin of the flat design
+  since run 31 (`make checks-top`), since its tree is balanced against
+  the slices' trees: run 29's layout reads 186.3 ps at SS and 110.4 ps at
+  FF, with insertion up to 810.5 ps at SS against 400 ps, and the top of
+  the new RTL, routed without the rule and before its ECO, 162.2 ps and
+  130.4 ps, up to 865.3 ps (runs/31). There the top's own registers
+  spread over 145.6 ps at SS, latest in the curve store's gated knots,
+  where the tree stage's placement estimate had 44.4 ps, and the right
+  branch's slices see the clock 24 to 41 ps before the left branch's.
+  The insertion delay cannot meet 400 ps with this floorplan: the slice's
+  own tree takes 313.0 to 356.5 ps, and the clock reaches the slices'
+  `clk` pins 333.9 to 426.3 ps after the top's (specification, section
+  10). A balancing round on the routed top, with extracted parasitics,
+  is not built.
 - Clock trunk layers: 207 of 961 trunk nets of the signed-off slice and
   159 of 516 of the signed-off top have wire below M5 away from their
   pins, and no trunk net of either layout carries `CLOCK_1W2S` (runs/29).
@@ -216,7 +241,14 @@ run 30, on earlier slice views.
   961 of the clean build's slice trunk nets below M5, by 3.2 um per net
   at the median, 229 on its finished layout (runs/30). Guides come in whole 0.57 um gcells and bind
   the detailed router's first pass only. The rule itself holds on every
-  trunk net of that slice's route (specification, section 10).
+  trunk net of that slice's route (specification, section 10). At the
+  top the rule's double spacing on every layer kept 3,208 router markers
+  after six passes, most on M2 to M4 in the crowded curve store, so the
+  top's rule doubles spacing on M5 to M7 only since run 31: a probe's
+  detailed router reached no marker after fifteen passes (1 h 51 min),
+  but the route stage's repair at global route runs far slower with it
+  (over 50 minutes against about 9). The clean build's top routes with
+  it.
 - The top's sign-off configuration takes its bump feed points as power
   sources from `signoff/cpe_top.power_sources.toml`, which the top's pdn
   stage, or its grid ECO round, writes and `make power-sources` copies;
