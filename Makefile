@@ -155,8 +155,14 @@ place: pdn
 cts: place
 	$(call run_stage,cts,$(call stage_inputs,cts,4_place.odb),$(BUILD)/5_cts.odb,$(STAMPS)/cts.md5,$(call stage_command,cts,5_cts))
 
+# A level with flow/LEVEL/route_detail.tcl routes in a second session,
+# on the global route's database (flow/common/route_detail.tcl)
+ROUTE_APART   := $(if $(wildcard flow/$(LEVEL)/route_detail.tcl),1,0)
+ROUTE_COMMAND := FLOW_ROUTE_APART=$(ROUTE_APART) $(call stage_command,route,6_route) \
+                 $(if $(filter 1,$(ROUTE_APART)),&& { FLOW_ROUTE_APART=1 $(call stage_command,route_detail,6_route_detail); })
+
 route: cts
-	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(call stage_command,route,6_route))
+	$(call run_stage,route,$(call stage_inputs,route,5_cts.odb),$(BUILD)/6_route.odb,$(STAMPS)/route.md5,$(ROUTE_COMMAND))
 
 # The last repairs, as an ECO on the routed database
 # ECO_REPAIR=0 leaves the repair out and passes the routed database on,

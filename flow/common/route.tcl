@@ -89,21 +89,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# markers in a report of the router
-proc marker_count {file} {
-    set count 0
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] \n] {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr count
-            }
-        }
-        close $channel
-    }
-    return $count
-}
-
 # The router stops on overflow that its last iterations leave (GRT-0116).
 # The congested result is then written out for study.
 proc checked_route {step args} {
@@ -163,33 +148,10 @@ write_db $build_dir/6_global_route.odb
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# layers as set for global route
-set end_iteration {}
-if {$detail_route_passes ne ""} {
-    set end_iteration [list -droute_end_iter $detail_route_passes]
+# Here, or in a session of its own where the level has a file
+# flow/LEVEL/route_detail.tcl (route_detail.tcl)
+if {$::env(FLOW_ROUTE_APART)} {
+    puts "route: detailed routing in a session of its own"
+} else {
+    source flow/common/route_detail.tcl
 }
-detailed_route \
-    -output_drc            $report_dir/6_route_drc.rpt \
-    -drc_report_iter_step  10 \
-    -verbose               1 \
-    {*}$end_iteration
-
-set detail_done [clock seconds]
-
-check_antennas -report_file $report_dir/6_route_antennas.rpt
-
-set markers [marker_count $report_dir/6_route_drc.rpt]
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-stage_report::figures route $report_dir/6_route.rpt \
-    [list global_s [expr {$global_done - $stage_start}] \
-          detail_s [expr {$detail_done - $global_done}] \
-          drc_markers $markers \
-          stage_s [expr {[clock seconds] - $stage_start}]]
-stage_report::paths $report_dir/6_route
-
-write_db $build_dir/6_route.odb

@@ -8,40 +8,10 @@
 set signal_layers M2-M7
 set trunk_layers  {M5 M6}
 
-# The top's clock rule doubles spacing on M5 to M7, where the trunk runs,
-# and keeps the default spacing below, where trunk nets only reach their
-# pins. With the double spacing on every layer the detailed router read
-# 25,991, 8,802, 7,826, 4,188, 3,529 and 3,208 markers after its first
-# six passes, most of them on M2 to M4 in the curve store beside the
-# corner, where the top's cells crowd the spine; with it on M5 to M7 only,
-# 23,670, 5,514, 4,591, 810 and 0 after its fifteenth (run 31). The
-# route stage finds this rule in the database and puts it on the trunk
-# nets. The rule must stand before pin access, since the detailed router
-# keeps the rule that it read there: narrowed only as the router started,
-# it routed as with the full rule (run 31). With this rule, repair at
-# global route runs far slower in the global router's incremental
-# updates: the clean build's repair had not ended after 50 minutes, where
-# it takes about 9 with the full rule (run 31).
-set top_rule_layers {M5 M6 M7}
-if {[$block findNonDefaultRule $clock_route_rule] ne "NULL"} {
-    error "route: $clock_route_rule is already in the database"
-}
-set top_rule_source [$block findNonDefaultRule $clock_rule]
-if {$top_rule_source eq "NULL"} {
-    error "route: the clock tree stage left no rule $clock_rule"
-}
-set top_rule_widths   {}
-set top_rule_spacings {}
-foreach name $top_rule_layers {
-    set layer [[[ord::get_db] getTech] findLayer $name]
-    set layer_rule [$top_rule_source getLayerRule $layer]
-    if {$layer eq "NULL" || $layer_rule eq "NULL"} {
-        error "route: $clock_rule has no rule on $name"
-    }
-    lappend top_rule_widths   $name [ord::dbu_to_microns [$layer getWidth]]
-    lappend top_rule_spacings $name [ord::dbu_to_microns [$layer_rule getSpacing]]
-}
-create_ndr -name $clock_route_rule -width $top_rule_widths -spacing $top_rule_spacings
+# The top's global route and its repair take the clock rule with double
+# spacing on every layer, and its detailed router takes double spacing on
+# M5 to M7 only, where the trunk runs, in a session of its own
+# (route_detail.tcl).
 
 # Routing resources held back from global routing, per layer
 set layer_adjustments {
