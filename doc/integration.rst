@@ -371,3 +371,86 @@ installed. No SDC of mode ``shift`` is written from the final database.
 The clock trunks of both levels still run partly below M5, and neither level
 keeps the clock routing rule (design review, findings C5 and C6), so the
 long-life rule on the clock trunks is not met by the views as delivered.
+
+10. Hand-off package
+====================
+
+The package for chip integration is made by ``make handoff`` in
+``build/handoff/``, with one folder per level, and is checked by ``make
+handoff-check``. Table 10 lists what each level's folder contains.
+
+.. table:: Table 10. Content of ``build/handoff/<level>/``
+
+   ====================================  ==========================================
+   File                                  Content
+   ====================================  ==========================================
+   ``7_final.odb``                       Final database
+   ``7_final.gds``, ``<level>.lef``,     Hand-off views of Table 1
+   ``<level>.slow.lib``,
+   ``<level>.fast.lib``,
+   ``<level>.typical.lib``,
+   ``7_final.v``,
+   ``7_final.slow.spef``,
+   ``7_final.fast.spef``,
+   ``7_final.sdc``
+   ``<level>.func.sdc``,                 SDC sources of both modes, which the
+   ``<level>.shift.sdc``                 timing reports read
+   ``clock_layers.rpt``                  Clock-layer report of ``make checks``
+   ``timing/<mode>_slow.rpt``            Derated setup report at SS
+   ``timing/<mode>_fast.rpt``            Derated hold report at FF
+   ====================================  ==========================================
+
+Beside the two folders, ``timing_summary.rpt`` gives one line per level,
+mode and check, and ``MANIFEST`` gives the path, size and md5 of every other
+file in the package.
+
+The target copies the files as they stand and starts no flow stage and no
+check. Any missing file stops it, the clock-layer report included, so
+``make views`` and ``make checks`` must have run for each level first.
+
+Each timing report is written by ``flow/common/handoff_timing.tcl`` in a
+session of its own, with one corner and one mode, because a session that
+holds both corners applies both end-of-life factors (section 9). The
+session reads the level's netlist and SPEF from the package, the kit's
+Liberty files of the corner and, at the top, the slice's LEF and Liberty
+from the package. It then sources the mode's SDC with ``SIGNOFF_ROLE`` set
+to the corner, as sign-off does. The report opens with the corner, the mode,
+the derates and uncertainty in force as read back from the timer, and the
+md5 of every input file. It then gives WNS, TNS and the failing endpoints,
+the worst paths to 20 endpoints of each path group, printed to 0.001 ps,
+the clock latency and skew of each clock, and the pins over their maximum
+slew or capacitance. At the top, each slice's ``clk`` pin counts with the
+clock tree latency of the slice's Liberty view. The script fails when an input is missing, the level,
+corner or mode is unknown, a driver with loads has no parasitics, or a
+section comes out empty.
+
+``make handoff-check`` fails when a listed file is missing, empty or differs
+in size or md5, or when a file is not listed. ``make handoff-check-bad``
+links a copy of the package file by file, removes ``cpe_slice/cpe_slice.lef``
+and cuts ``cpe_top/7_final.sdc`` to half its length, and passes only when
+the check rejects exactly those two files.
+
+Table 11 gives the derated slack of run 32, on the layouts of runs 27 and
+29. No pin was over its maximum slew or capacitance in any report. The
+worst setup and hold slack of each level equal those of sign-off on the
+same layouts in the runs table.
+
+.. table:: Table 11. Derated slack in the hand-off reports, run 32
+
+   =============  =========  =====  ======  ==========  ========
+   Level          Mode       Check  Corner  WNS, ps     TNS, ps
+   =============  =========  =====  ======  ==========  ========
+   ``cpe_slice``  ``func``   Setup  SS      10.446      0
+   ``cpe_slice``  ``func``   Hold   FF      12.198      0
+   ``cpe_slice``  ``shift``  Setup  SS      9,118.582   0
+   ``cpe_slice``  ``shift``  Hold   FF      12.198      0
+   ``cpe_top``    ``func``   Setup  SS      3.026       0
+   ``cpe_top``    ``func``   Hold   FF      4.696       0
+   ``cpe_top``    ``shift``  Setup  SS      329.517     0
+   ``cpe_top``    ``shift``  Hold   FF      4.696       0
+   =============  =========  =====  ======  ==========  ========
+
+In run 32, ``make handoff`` took 5 min 10 s with 2 threads and wrote 35
+files (2.4 GB). The top's LEF and Liberty views were those that its abstract
+stage wrote into a folder of its own in run 29, and the clock-layer reports
+were those of run 29's own checks, which fail at both levels (section 9).
