@@ -82,7 +82,7 @@ puts "route: [llength $trunks] trunk nets with $clock_route_rule"
 # trunk nets' guides are lifted to the trunk layers before detailed
 # routing (below). Held to the trunk layers with the rule, the slice's
 # global route stopped with GRT-0229 (vertical edge usage 2,711 against
-# 2,600, run 21) and the top's overflowed by 284 tracks at the delay
+# 2,600, run 10) and the top's overflowed by 284 tracks at the delay
 # chains beside the corner (run 18).
 set_routing_layers -signal $signal_layers
 foreach {layer adjustment} $layer_adjustments {
