@@ -881,14 +881,18 @@ the router routes them with it. The clean build's slice keeps the rule on
 all 961 trunk nets and on no leaf net, with no router marker (run 30). At
 the top the rule doubles spacing on M5 to M7 only, where the trunk runs,
 and trunk nets reach their pins below M5 at the default spacing
-(``flow/cpe_top/route.tcl``). With double spacing on every layer, the
+(``flow/cpe_top/route_detail.tcl``). With double spacing on every layer, the
 top's detailed router still read 3,208 markers after six passes, most on
 M2 to M4 in the curve store beside the corner, where the top's cells crowd
 the spine; with it on M5 to M7 only, none after fifteen passes (run 31).
-The rule must stand before pin access, since the detailed router keeps the
-rule that it read there. With the narrow rule the repair at global route
-runs far slower in the global router's incremental updates (over 50
-minutes against about 9, run 31). The clock-layer check reads the rule's
+The detailed router keeps the rule that it read at pin access, and with
+the narrow rule from the start the repair at global route ran far slower
+in the global router's incremental updates (over 50 minutes against about
+9, run 31). The top's route stage therefore runs in two sessions. The
+global route and its repair take double spacing on every layer, so that a
+trunk net holds two tracks wherever it runs, and the detailed router
+starts in a session of its own, which narrows the rule below M5 before the
+router first reads the design (run 32). The clock-layer check reads the rule's
 spacing on each layer and holds it to at least twice the layer's own from
 M5 up. The
 signed-off layouts of runs 26 and 29 were routed before this, and carry

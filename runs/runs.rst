@@ -101,4 +101,8 @@ stopped before that stage.
    31    6770d81    top       route, no rule     --           --              --      0         0       --                   31_round_stamps_flat_clock
    31    6770d81    top       route, M5-M7 rule  --           --              --      0         0       --                   31_round_stamps_flat_clock
    31    54ee214    slice     sign-off, PASS     +4.6         0               +10.8   --        0       --                   31_round_stamps_flat_clock
+   32    ec0f6d8    top       detail, stopped    --           --              --      0         5,623   --                   32_route_sessions_keep_wires
+   32    ec0f6d8    top       ECO 1 kept, stop   --           --              --      --        --      --                   32_route_sessions_keep_wires
+   32    f966df0    slice     hand-off reports   +10.4        0               +12.2   --        --      --                   32_route_sessions_keep_wires
+   32    f966df0    top       hand-off reports   +3.0         0               +4.7    --        --      --                   32_route_sessions_keep_wires
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================
