@@ -142,9 +142,11 @@ a minimum delay that is not negative. The raw resets ``rst_n`` and
 
 The budgets count from the mean clock arrival at the top's own registers,
 which sign-off placed 752 ps after the ``clk`` pin at SS on run 27's top and
-386.7 ps after it at FF on run 28's (runs/28). The chip's registers on the
-other side of each interface must see the clock at that time for the budgets
-to hold. In ``7_final.sdc`` the reference is the clock pin of the register
+386.7 ps after it at FF on run 28's (runs/28). Each register counts there
+with its clock arrival midway between the early and the late arrival, so
+the reference lies below the late arrivals of Table 4. The chip's registers
+on the other side of each interface must see the clock at that time for the
+budgets to hold. In ``7_final.sdc`` the reference is the clock pin of the register
 nearest that mean, which run 28's final stage chose as
 ``u_spine.gen_slot[2].u_final.q[100]_reg/CLK`` for ``clk`` and
 ``u_apb_bridge.held_wdata[11]_reg/CLK`` for ``pclk``.
