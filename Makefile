@@ -45,13 +45,23 @@ endef
 
 TECH_STAMP := build/tech/stamps/tech.md5
 
-# The kit's files as the last run read them
-TECH_INPUTS  := flow/common/tech_setup.tcl \
-                $(shell awk '/^set kit_source/ {print $$3}' build/tech/manifest.tcl 2>/dev/null)
-TECH_COMMAND := tclsh flow/common/tech_setup.tcl > build/tech/tech_setup.log 2>&1
+# The stamp hashes the set-up script alone, because a list of kit files
+# read from build/tech would change the stamp after the first run and
+# rebuild every stage in the next make. The kit's files are held to the
+# md5 sums taken when the views were made, and a changed kit stops make.
+TECH_INPUTS  := flow/common/tech_setup.tcl
+KIT_SUMS     := build/tech/kit.md5
+kit_sums      = files=$$(awk '/^set kit_source/ {print $$3}' build/tech/manifest.tcl) \
+                && test -n "$$files" && md5sum $$files > $(KIT_SUMS)
+TECH_COMMAND := tclsh flow/common/tech_setup.tcl > build/tech/tech_setup.log 2>&1 && $(kit_sums)
 
 tech:
 	$(call run_stage,tech,$(TECH_INPUTS),build/tech/manifest.tcl,$(TECH_STAMP),$(TECH_COMMAND))
+	@if [ -f $(KIT_SUMS) ]; then \
+		md5sum --quiet -c $(KIT_SUMS) || { echo "tech: the kit differs from the one build/tech was made from, remove build/ and make again"; exit 1; }; \
+	else \
+		$(kit_sums) || { echo "tech: no kit file listed in build/tech/manifest.tcl"; exit 1; }; \
+	fi
 
 check-tech: tech
 	tclsh flow/common/check_tech.tcl build/tech/manifest.tcl constraints/*.sdc
