@@ -450,9 +450,10 @@ if {!$flavour_round && !$grid_round} {
 }
 
 # A round that keeps wires removes only those of the changed nets: nets
-# whose pins changed and nets on a new, resized or moved cell. The global
-# router's end of incremental mode has already removed the wires of the
-# nets that it routed again. The detailed router then works incrementally
+# whose pins changed, nets on a new, resized or moved cell, and nets on a
+# pin that a gcell line crosses (below). The global router's end of
+# incremental mode has already removed the wires of the nets that it
+# routed again. The detailed router then works incrementally
 # (its first passes take up only unrouted nets, since the others carry
 # their routing), where a database without wires has every net routed
 # afresh. On the top's routed ECO database, the router kept every wire
@@ -482,6 +483,79 @@ if {$reshaped > 0} {
                 dict set touched $name 1
             }
         }
+
+        # The router reads a kept wire as joined to a pin wherever one of
+        # its vias or wire ends lies on the pin's shapes, and stops when
+        # none of the pin's access points lies in the same routing tile
+        # (DRT-1231 on scan enables, runs 24, 30 and 32). A pin with shapes
+        # on the signal layers, such as the M2 strip across an SDF flop,
+        # can be joined away from its access points, and tile edges lie on
+        # gcell lines, so the nets of such pins across a gcell line are
+        # routed again too.
+        set gcell_grid [$block getGCellGrid]
+        if {$gcell_grid eq "NULL"} {
+            error "eco: no gcell grid after global routing"
+        }
+        set grid_x [$gcell_grid getGridX]
+        set grid_y [$gcell_grid getGridY]
+        set bottom_level [$block getMinRoutingLayer]
+
+        proc across_lines {lines low high} {
+            set index [lsearch -integer -sorted -bisect $lines $high]
+            return [expr {$index >= 0 && [lindex $lines $index] >= $low}]
+        }
+        proc across_grid {box} {
+            return [expr {[across_lines $::grid_x [$box xMin] [$box xMax]]
+                          || [across_lines $::grid_y [$box yMin] [$box yMax]]}]
+        }
+        proc signal_layer_terms {master} {
+            set names {}
+            foreach mterm [$master getMTerms] {
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        set layer [$box getTechLayer]
+                        if {$layer ne "NULL" && [$layer getRoutingLevel] >= $::bottom_level} {
+                            lappend names [$mterm getName]
+                        }
+                    }
+                }
+            }
+            return [lsort -unique $names]
+        }
+
+        set master_terms {}
+        set split_pins   0
+        set split_nets   {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            set master_name [$master getName]
+            if {![dict exists $master_terms $master_name]} {
+                dict set master_terms $master_name [signal_layer_terms $master]
+            }
+            foreach term_name [dict get $master_terms $master_name] {
+                set iterm [$inst findITerm $term_name]
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || ![across_grid [$iterm getBBox]]} {
+                    continue
+                }
+                incr split_pins
+                if {![dict exists $touched [$net getName]]} {
+                    dict set split_nets [$net getName] 1
+                }
+            }
+        }
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || ![across_grid [$bterm getBBox]]} {
+                continue
+            }
+            incr split_pins
+            if {![dict exists $touched [$net getName]]} {
+                dict set split_nets [$net getName] 1
+            }
+        }
+        puts "eco: $split_pins pins on the signal layers across a gcell line, [dict size $split_nets] more nets routed again"
+        set touched [dict merge $touched $split_nets]
     }
     set unrouted 0
     foreach net [$block getNets] {
