@@ -405,7 +405,11 @@ figure and the run that measured it.
        (run 30). A clean ``make signoff`` of the current flow built the
        slice to its views (route 1 h 32 min, ECO 1 h 56 min) and went on
        to the top (run 30). The stages add up to about 12 hours (README),
-       against about 5 hours aimed at.
+       against about 5 hours aimed at. The technology stamp no longer
+       changes after the first run, which would have rebuilt every stage
+       in a clean build's second ``make``, and the slice's first ECO
+       round keeps the wires of unchanged nets again (86 minutes under
+       load against 1 h 56 min, run 33).
      - ``make signoff`` from a clean checkout, not finished.
    * - C11
      - minor

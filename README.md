@@ -49,6 +49,36 @@ probe of its detailed router ended with no marker (runs/31). The clean `make sig
 these changes: its slice ran both ECO rounds from committed files, and
 its top was in its route stage when run 31 was recorded.
 
+Run 32 split the top's route stage into two sessions: the global route
+and its repair keep the clock rule's double spacing on every layer, and
+the detailed router starts in a session of its own with the rule
+narrowed to M5 to M7, where its first two passes read 23,775 and 5,623
+markers, as the narrow rule's 23,670 and 5,514. A first ECO round that
+keeps the wires of unchanged nets stopped at the top on DRT-1231, on a
+scan-enable pin that no changed net reaches, as the slice's had in run
+30. `make handoff` builds the hand-off package with derated timing
+reports per level, mode and corner (integration notes, section 10). The
+machine was then shut down and the build folders were lost, the clean
+build's among them (runs/32).
+
+Run 33 started the clean `make signoff` again from an empty `build/`.
+A probe found that the technology stage's stamp hashed a list of kit
+files read from `build/tech`, which is empty on the first run, so the
+second `make` of a clean build would have rebuilt every stage of both
+levels. The stamp now hashes the set-up script alone, and the kit's
+files are held to md5 sums taken with the views. The clean build's
+slice routed to no marker with the figures of run 30's (setup -16.1 ps
+at SS before its ECO, hold +13.5 ps at FF), though not to the same
+bytes. The DRT-1231 stops of kept wires came from vias that the router
+reads as joined to a pin's M2 shape away from its access points, at
+scan-enable pins across a gcell line: a round that keeps wires now
+routes those nets again too, and on the clean build's routed slice the
+first round kept wires and routed 3,893 nets to no marker in 86 minutes
+under load, with setup -1.1 ps at SS and hold +3.1 ps at FF, where
+routing every net had taken 1 h 56 min. The clean build was started
+again with that change and was in the slice's first ECO round when this
+was written (runs/33).
+
 The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
 given its own registered select per 16 data bits, because the placed
 top's worst setup path ran from its one select (runs/13, section 13.4).
@@ -144,12 +174,14 @@ run 30, on earlier slice views.
 | slice | clock tree | 7 min 21 s | 8 | run 30, clean build |
 | slice | route (global 16 min, detailed 1 h 15 min) | 1 h 32 min | 8 | run 30, clean build |
 | slice | ECO, first round routing every net | 1 h 56 min | 8 | run 30, clean build |
+| slice | ECO, first round keeping wires, load near 20 on 15 cores | 86 min | 8 | run 33, probe |
 | slice | ECO, second round of flavour swaps | 108 s | 8 | run 31, probe |
 | slice | final, views (one session a corner) | about 10 min | 4 | runs 26, 27 |
 | slice | `signoff run` | about 16 min | 4 | run 27 |
 | top | placement | 16 min 13 s | 8 | stage report |
 | top | clock tree | 4 min 27 s | 8 | stage report |
-| top | route | 41 min | 8 | stage report |
+| top | route, one session before run 32 | 41 min | 8 | stage report |
+| top | route's detailed session, M5 to M7 rule | 1 h 51 min | 7 | run 31, probe |
 | top | ECO, twelve rounds (the first 1 h 25 min) | 3 h 30 min | 8 | stage reports, runs 25 to 29 |
 | top | final | 4 min 13 s | 8 | run 29 |
 | top | `signoff run` | 2 h 2 min | 8 | run 29 |
@@ -200,6 +232,12 @@ run 30, on earlier slice views.
   again, as run 25 built it. The top's rounds 5 to 12 were written for
   the layouts of runs 26 to 29 and have not been run on the new RTL. The slice's round routes every net again since run 30, since its
   keep-wires form stopped on DRT-1231 at an untouched scan-enable pin.
+  The top's first round stopped the same way in run 32. Since run 33 a
+  round that keeps wires also routes again the nets of pins with shapes
+  on the signal layers across a gcell line, the cause of those stops,
+  and the slice's first round keeps wires again. The top's first round
+  still routes every net again (about 2 hours), and the change has not
+  run at the top.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
@@ -210,7 +248,9 @@ run 30, on earlier slice views.
   since (run 30). A clean `make signoff` of the current flow was started
   in run 30 and resumed from its stamps in run 31; its slice is built with
   both ECO rounds, and its top was in its route stage when this was
-  written. At the stage times above it takes about 12 hours, against the
+  written. The build folders were lost with the machine after run 32,
+  and the clean build started again from an empty `build/` in run 33.
+  At the stage times above it takes about 12 hours, against the
   5 hours aimed at, and it has not ended. The top's LEF and Liberty views of run 29 were built by its
   abstract stage into a folder of their own. `make power-sources` and
   `make checks LEVEL=cpe_top` build their stage chains first.
@@ -230,7 +270,10 @@ run 30, on earlier slice views.
   own tree takes 313.0 to 356.5 ps, and the clock reaches the slices'
   `clk` pins 333.9 to 426.3 ps after the top's (specification, section
   10). A balancing round on the routed top, with extracted parasitics,
-  is not built.
+  is not built. The tree stage's own report of the top's balance reads
+  as an M7 wire estimate would, and the same database under the set-up's
+  M5 estimate spreads the top's registers over 83.6 ps already (runs/33);
+  the cause was not found.
 - Clock trunk layers: 207 of 961 trunk nets of the signed-off slice and
   159 of 516 of the signed-off top have wire below M5 away from their
   pins, and no trunk net of either layout carries `CLOCK_1W2S` (runs/29).
