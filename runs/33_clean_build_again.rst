@@ -96,14 +96,16 @@ in run 32.
    2       4,703     6       93
    3       4,334     7       84
    4       623       8       24
-                     9       22
+   9       22        12      12
+   10      22        13      7
+   11      14        14      7
    ======  ========  ======  ========
 
 The first passes follow the narrow rule's of run 31 (23,670, 5,514,
 4,591, 810), so the session of its own gives the router the narrowed
 rule and the global route keeps its short repair. The session had run
-2 h 35 min and nine passes, with a load near 20 on 15 cores, when this
-was written, and had not ended.
+3 h 5 min and fourteen passes, with a load near 20 on 15 cores, when
+this was written, and had not ended.
 
 33.4 Kept wires in the slice's first ECO round
 ==============================================
@@ -182,11 +184,13 @@ section 33.4 was committed, the build was stopped in its first ECO round
 and started again. Its second ``make`` read every stage up to the route
 as unchanged (``tech: inputs unchanged``), where the old technology
 stamp would have rebuilt them, and it began the slice's first round with
-kept wires. It had not ended when this was written.
+kept wires. That round found the probe's 9,596 pins and 3,626 nets, and
+its router read the probe's 8,016 and 1,844 markers after its first two
+passes. It had not ended when this was written.
 
 The test command (``.ci/run``) on a clean clone of main with an empty
 HOME at commit bdb5649 passed 17 steps, 0 failed, in 1,275 s beside the
-clean build.
+clean build, and at commit 502c649 in 1,375 s.
 
 33.6 Open
 =========
