@@ -96,16 +96,19 @@ in run 32.
    2       4,703     6       93
    3       4,334     7       84
    4       623       8       24
-   9       22        12      12
-   10      22        13      7
-   11      14        14      7
+   9       22        13      7
+   10      22        14      7
+   11      14        15      1
+   12      12        16      1
+                     17      0
    ======  ========  ======  ========
 
 The first passes follow the narrow rule's of run 31 (23,670, 5,514,
 4,591, 810), so the session of its own gives the router the narrowed
-rule and the global route keeps its short repair. The session had run
-3 h 5 min and fourteen passes, with a load near 20 on 15 cores, when
-this was written, and had not ended.
+rule and the global route keeps its short repair. The session ended
+with no marker after seventeen passes, in 3 h 13 min with a load near
+20 on 15 cores, where run 31's narrow rule took fifteen passes and
+1 h 51 min at 7 threads alone.
 
 33.4 Kept wires in the slice's first ECO round
 ==============================================
@@ -201,6 +204,8 @@ clean build, and at commit 502c649 in 1,375 s.
   33.2), and the top's registers spread 83.6 ps already at the tree
   stage under the set-up's own estimate. A balancing round on the routed
   top is not built.
+* The top's two-session route has reached no marker on a probe's top
+  only, built from the slice's clock-tree views.
 * Kept wires at the top's first round, and the change's effect on the
   top's later rounds, are untried.
 * Detailed routing at 8 threads gave the same figures but not the same

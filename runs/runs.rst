@@ -107,6 +107,6 @@ stopped before that stage.
    32    f966df0    top       hand-off reports   +3.0         0               +4.7    --        --      --                   32_route_sessions_keep_wires
    33    bb04dc8    slice     detailed route     -16.1        -42.2           +13.5   0         0       --                   33_clean_build_again
    33    bdb5649    top       tree, probe        --           --              --      --        --      --                   33_clean_build_again
-   33    bdb5649    top       detail, probe      --           --              --      0         7       --                   33_clean_build_again
+   33    bdb5649    top       detail, probe      --           --              --      0         0       --                   33_clean_build_again
    33    b5842b7    slice     ECO 1 kept, probe  -1.1         -1.1            +3.1    --        0       --                   33_clean_build_again
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================
