@@ -77,7 +77,8 @@ first round kept wires and routed 3,893 nets to no marker in 86 minutes
 under load, with setup -1.1 ps at SS and hold +3.1 ps at FF, where
 routing every net had taken 1 h 56 min. The clean build was started
 again with that change and was in the slice's first ECO round when this
-was written (runs/33).
+was written. A probe's top, built on the slice's clock-tree views, ran
+the two route sessions to no marker after seventeen passes (runs/33).
 
 The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
 given its own registered select per 16 data bits, because the placed
