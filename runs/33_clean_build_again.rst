@@ -151,6 +151,16 @@ round found 9,596 such pins and 3,626 more nets.
                                                        on 15 cores
    =============================  ===================  ===================
 
+No control run without the change was made on this database. A static
+count on the routed slice found 174,427 vias on pin shapes, 56 of them at
+no access point, and none cut off from every access point by the tile
+edges of the first three passes, so the unchanged form might not have
+stopped here either. The cause is read from the router's source, not
+shown by a failing and a passing run. The passes with kept wires took
+about half as long as those routing every net under the same load
+(15.0 and 15.6 min against 30.3 and 33.1 min for the first two), since
+they still visit every tile.
+
 The probe ran commit 03b4abf with the change that commit b5842b7 makes.
 The round's repair and its figures before routing were the same in both
 (the clean build's own round, routing every net, read 20,603 and 4,415

@@ -72,7 +72,9 @@ at SS before its ECO, hold +13.5 ps at FF), though not to the same
 bytes. The DRT-1231 stops of kept wires came from vias that the router
 reads as joined to a pin's M2 shape away from its access points, at
 scan-enable pins across a gcell line: a round that keeps wires now
-routes those nets again too, and on the clean build's routed slice the
+routes those nets again too (read from the router's source; no run
+without the change was made on the same database), and on the clean
+build's routed slice the
 first round kept wires and routed 3,893 nets to no marker in 86 minutes
 under load, with setup -1.1 ps at SS and hold +3.1 ps at FF, where
 routing every net had taken 1 h 56 min. The clean build was started
