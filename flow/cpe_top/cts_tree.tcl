@@ -70,11 +70,27 @@ set trunk_buffer [$db findMaster BUFx24_ASAP7_75t_L]
 set tap_buffer   [$db findMaster BUFx12f_ASAP7_75t_L]
 set trunk_step   130.0
 
-# The rule lives in the technology, where assign_ndr does not look
-set rule [[$db getTech] findNonDefaultRule $clock_rule]
-if {$rule eq "NULL"} {
-    error "cts: the technology has no rule $clock_rule"
+# Routing rule of trunk nets, as route.tcl makes it: the clock rule's
+# spacing at each layer's own width
+set wide_rule [$block findNonDefaultRule $clock_rule]
+if {$wide_rule eq "NULL"} {
+    error "cts: no rule $clock_rule in the block"
 }
+set trunk_rule_name   CLOCK_1W2S
+set trunk_rule_widths   {}
+set trunk_rule_spacings {}
+foreach layer [[$db getTech] getLayers] {
+    set layer_rule [$wide_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        continue
+    }
+    lappend trunk_rule_widths   [$layer getName] [ord::dbu_to_microns [$layer getWidth]]
+    lappend trunk_rule_spacings [$layer getName] [ord::dbu_to_microns [$layer_rule getSpacing]]
+}
+if {[$block findNonDefaultRule $trunk_rule_name] eq "NULL"} {
+    create_ndr -name $trunk_rule_name -width $trunk_rule_widths -spacing $trunk_rule_spacings
+}
+set rule [$block findNonDefaultRule $trunk_rule_name]
 
 # ----------------------------------------------------------------------------
 # Clock entry and column
@@ -453,16 +469,26 @@ estimate_parasitics -placement
 # Non-default rule
 # ----------------------------------------------------------------------------
 
-# Every clock net, leaves too. The wire estimate follows the rule's
-# width, so the balance below comes after it.
-set ruled_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        $net setNonDefaultRule $rule
-        incr ruled_nets
+# The tree is balanced on the wires that route.tcl will route: trunk
+# nets with the routing rule, leaf nets with the default rule. The common
+# stage puts the wide rule on every clock net after this script, and
+# route.tcl takes it off again.
+# Delay chains and private branches added below end on register pins, so
+# the rule is laid again before each estimate.
+proc rule_trunks {} {
+    foreach net [$::block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
     }
+    set trunk_nets [repair::trunk_nets $::block]
+    foreach net $trunk_nets {
+        $net setNonDefaultRule $::rule
+    }
+    return [llength $trunk_nets]
 }
-puts "cts: $clock_rule on $ruled_nets clock nets"
+
+puts "cts: $trunk_rule_name on [rule_trunks] trunk nets, leaf nets without a rule"
 
 # ----------------------------------------------------------------------------
 # Balance against the slices' insertion
@@ -506,6 +532,7 @@ proc settle {} {
     foreach inst $::trunk {
         $inst setPlacementStatus FIRM
     }
+    rule_trunks
     estimate_parasitics -placement
     sta::worst_slack_cmd max
 }
@@ -690,6 +717,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # ones the stage that the top's delay buffers gave.
 set top_stages 0
 for {set pass 1} {$pass <= 3} {incr pass} {
+    rule_trunks
     estimate_parasitics -placement
     lassign [slice_offsets] offsets tap_stage top_mean
     if {$pass == 1} {
@@ -727,6 +755,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         $inst setPlacementStatus FIRM
     }
 }
+rule_trunks
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

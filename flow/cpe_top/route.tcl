@@ -35,9 +35,10 @@ set hold_margin  8
 set eco_hold_margin 5
 
 # Slew and load margins of repair_design, in percent of the limits, as
-# on the slice (run 15)
-set slew_margin 15
-set cap_margin  10
+# on the slice, where 15% and 10% met every limit on global-route
+# estimates and left pins over the slew limit once extracted (run 19)
+set slew_margin 30
+set cap_margin  20
 
 # no hold repair, as at the clock tree stage (run 16)
 set hold_repair 0
