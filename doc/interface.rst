@@ -104,7 +104,7 @@ previous one.
    ===============================================  ==============================================
    Condition                                        Ends when
    ===============================================  ==============================================
-   The ``clk`` domain is in reset                   The reset ends
+   The ``clk`` domain is in reset                   The reset ends (Table 7)
    A last beat was accepted in the previous cycle   The swap wait below ends
    A last beat waits for an open book load          The load closes and the beat is applied
    Swap wait after a last beat                      Every slice has pulsed ``sts_swap`` for it
@@ -112,9 +112,10 @@ previous one.
    ===============================================  ==============================================
 
 The swap wait keeps the next tick's beats out of the slices' pending tables
-until every slice has taken in the committed one. It lasts fewer than 16 cycles
-when every slice is idle, and as long as the longest remaining stream and
-emission otherwise.
+until every slice has taken in the committed one. When every slice is idle it
+lasts fewer than 16 cycles, from the edge that takes the last beat to the
+first edge with ``curve_ready`` high again. Otherwise it lasts as long as the
+longest remaining stream and emission.
 
 A last beat that is accepted while a book load is open waits in the ingress
 register. It is neither written to the working curve nor broadcast until the
@@ -135,6 +136,8 @@ ascending local instrument. Quotes of one slice keep their order on the port,
 and a slice emits its ticks in order. The order of quotes from different
 slices on the port is free, and quotes of different ticks from different
 slices may interleave. The tick stamp in each quote identifies its tick.
+A slice has emitted a tick when its last quote has entered the quote merge,
+which can still hold up to 2\ *s* + 4 quotes of slice *s*.
 
 The merge grants each slice an equal share of the port while several slices
 have quotes waiting. The instrument field of a quote is below
@@ -156,7 +159,10 @@ when the host writes ``LOAD_CLOSE``. The close sends the number of records
 written to the slice, which completes the lane's index. A session closed
 early leaves a lane that holds only the records written. A session closed
 with no record written leaves an empty lane. A session that never reaches its
-count stays open until ``LOAD_CLOSE``, and every commit waits meanwhile.
+count stays open until ``LOAD_CLOSE``, and every commit waits meanwhile. A
+close waits while the target slice streams or emits a tick or has a commit
+waiting for its swap, and until it completes ``load_open`` stays set and
+``LOAD_OPEN`` is refused.
 
 5.2 Transfers
 -------------
@@ -196,11 +202,14 @@ quotes are emitted.
 
 The register block is an APB3 slave on ``pclk``. Every access is 32 bits wide
 at a word-aligned byte address. The slave inserts at least one wait state.
-Accesses to ``ID`` and ``RESET_STATUS`` are answered in the ``pclk`` domain.
-Every other access is passed to the ``clk`` domain through a handshake
-synchronizer and is answered when the ``clk`` domain acknowledges it, no
-sooner than the fourth ``pclk`` edge of the access. An access that is answered with
-``apb_pslverr`` high has no effect, and its read data is zero.
+The edges of an access are counted from the edge that starts the setup phase
+(T1 in the AMBA APB specification's figures). Accesses to ``ID`` and
+``RESET_STATUS``, and the unmapped and wrong-direction accesses of Table 6,
+are answered in the ``pclk`` domain at T4, also while the ``clk`` domain is in
+reset. Every other access is passed to the ``clk`` domain through a handshake
+synchronizer and is answered when the ``clk`` domain acknowledges it, at T7 or
+later. An access that is answered with ``apb_pslverr`` high has no effect, and
+its read data is zero.
 
 6.2 Register map
 ----------------
@@ -304,7 +313,8 @@ lost with the rest of the domain's state.
    ==============================  ==================================  ==================================
 
 While the ``clk`` domain is in reset, ``curve_ready``, ``book_ready`` and
-``quote_valid`` are low. While the ``pclk`` domain is in reset,
+``quote_valid`` are low. ``curve_ready`` is high from the sixth ``clk`` edge
+after ``rst_n`` rises, at the latest. While the ``pclk`` domain is in reset,
 ``apb_pready`` is low, so an access on the bus is held until the reset has
 ended and is then carried out as a new access.
 
@@ -314,8 +324,11 @@ reads as zero, every lane is empty and every price is zero. After it, the
 books must be loaded again. The ``pclk`` domain keeps running. Every access
 that needs the ``clk`` domain while it is in reset, or that was waiting for
 it when the reset began, is answered with an error and has no effect.
-``RESET_STATUS`` shows the reset, and an access that reaches the ``clk``
-domain after its reset has ended is answered normally.
+``RESET_STATUS`` shows the reset. An access in progress when a ``clk`` reset
+ends is answered either way, and has its effect exactly when it is answered
+normally. One that starts once ``RESET_STATUS`` reads 0 is answered normally.
+An access that the ``clk`` domain carried out before its reset began is
+answered normally, and the reset clears its effect.
 
 A reset of the ``pclk`` domain alone ends the access in progress without a
 response. A command that the ``clk`` domain had already taken keeps its
