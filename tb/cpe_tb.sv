@@ -32,10 +32,12 @@ module cpe_tb;
     localparam logic [7:0] OP_SHARE       = 8'h13;
     localparam logic [7:0] OP_PRICE       = 8'h14;
     localparam logic [7:0] OP_BOOK_HOLD   = 8'h15;
+    localparam logic [7:0] OP_SHARE_WAIT  = 8'h16;
     localparam logic [7:0] OP_HEADER      = 8'h7F;
 
     localparam int READY_HIGH       = 0;
     localparam int READY_RANDOM     = 1;
+    localparam int READY_EVERY      = 3;
 
     localparam int PROGRAM_WORDS    = 65536;
     localparam int MAX_SLICES       = 8;
@@ -437,6 +439,7 @@ module cpe_tb;
 
     int     ready_mode    = 0;
     int     ready_percent = 0;
+    int     ready_period  = 1;
     longint ready_until   = 0;
 
     always @(negedge clk) begin
@@ -444,6 +447,8 @@ module cpe_tb;
             quote_ready <= 1'b1;
         end else if (ready_mode == READY_RANDOM) begin
             quote_ready <= (($urandom % 100) < ready_percent);
+        end else if (ready_mode == READY_EVERY) begin
+            quote_ready <= (cycle % ready_period == 0);
         end else begin
             quote_ready <= 1'b0;
         end
@@ -465,6 +470,52 @@ module cpe_tb;
     int share_served    = 0;
     int share_taken     = 0;
     int share_counts [MAX_SLICES];
+
+    // share of the port among the slices with quotes waiting
+    bit         waiting_open      = 1'b0;
+    logic [7:0] waiting_mask      = '0;
+    int         waiting_tolerance = 0;
+    int         waiting_lead      = 0;
+    int         waiting_floor     = 0;
+    int         waiting_skipped   = 0;
+    int         waiting_counts [MAX_SLICES];
+
+    function automatic bit waiting_closes();
+        for (int s = 0; s < MAX_SLICES; s++) begin
+            if (waiting_mask[s] && expected_quotes[s].size() < waiting_floor) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    task automatic judge_waiting();
+        string counts;
+        int    lowest;
+        int    highest;
+        int    total;
+        counts  = "";
+        lowest  = WAIT_LIMIT;
+        highest = 0;
+        total   = 0;
+        for (int s = 0; s < MAX_SLICES; s++) begin
+            if (waiting_mask[s]) begin
+                counts  = {counts, $sformatf(" slice %0d %0d", s, waiting_counts[s])};
+                lowest  = (waiting_counts[s] < lowest) ? waiting_counts[s] : lowest;
+                highest = (waiting_counts[s] > highest) ? waiting_counts[s] : highest;
+                total  += waiting_counts[s];
+            end
+        end
+        $display("BENCH SHARE cycle %0d step %0d: quotes while waiting,%s, tolerance %0d",
+                 cycle, step, counts, waiting_tolerance);
+        if (total == 0) begin
+            fail($sformatf("share window of slices %b closed before it counted a quote", waiting_mask));
+        end else if (highest - lowest > waiting_tolerance) begin
+            fail($sformatf("unequal share of the quote port among waiting slices,%s, apart by %0d against %0d",
+                           counts, highest - lowest, waiting_tolerance));
+        end
+        waiting_open = 1'b0;
+    endtask
 
     function automatic int expected_total();
         int total;
@@ -530,6 +581,18 @@ module cpe_tb;
                     end
                     share_taken  = 0;
                     share_served = share_requested;
+                end
+            end
+
+            // A quote counts while every waiting slice still owes the floor
+            // once it is taken, after the lead that flushes the merge.
+            if (waiting_open) begin
+                if (waiting_closes()) begin
+                    judge_waiting();
+                end else if (waiting_skipped < waiting_lead) begin
+                    waiting_skipped++;
+                end else if (owner < MAX_SLICES) begin
+                    waiting_counts[owner]++;
                 end
             end
             if (measure_count != measured_count) begin
@@ -885,6 +948,7 @@ module cpe_tb;
                 OP_QUOTE_READY: begin
                     ready_mode    = int'(word[119:96]);
                     ready_percent = int'(word[95:64]);
+                    ready_period  = (word[95:64] == 0) ? 1 : int'(word[95:64]);
                     ready_until   = (word[63:0] == 0) ? 0 : cycle + longint'(word[63:0]);
                 end
                 OP_RESET: begin
@@ -918,10 +982,27 @@ module cpe_tb;
                     share_tolerance = int'(word[95:64]);
                     share_requested++;
                 end
+                OP_SHARE_WAIT: begin
+                    if (waiting_open) begin
+                        fail($sformatf("share window of slices %b opened while one is open", word[103:96]));
+                    end
+                    waiting_mask      = word[103:96];
+                    waiting_tolerance = int'(word[95:64]);
+                    waiting_lead      = int'(word[15:0]);
+                    waiting_floor     = int'(word[31:16]);
+                    waiting_skipped   = 0;
+                    waiting_open      = 1'b1;
+                    for (int s = 0; s < MAX_SLICES; s++) begin
+                        waiting_counts[s] = 0;
+                    end
+                end
                 OP_STEP: begin
                     step = int'(word[119:96]);
                 end
                 OP_END: begin
+                    if (waiting_open) begin
+                        fail($sformatf("share window of slices %b never closed", waiting_mask));
+                    end
                     finished = 1'b1;
                     return;
                 end
