@@ -42,12 +42,11 @@
       "+test=workload",
       "+test=back_to_back",
       "+test=overlap",
-      "+test=far_interval",
+      "+test=far_interval +then=last_knot",
       "+test=jitter",
       "+test=reload",
       "+test=reset_clock",
       "+test=emission",
-      "+test=last_knot",
       "+test=edges",
       "+test=reset_apb",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7"

@@ -27,7 +27,9 @@ sign-off or hand-off. Section 3 gives its findings C1 to C12.
 
 Table 1 lists the findings. A run named ``+test=NAME`` is the top-level
 testbench ``tb/cpe_tb.sv`` run with that argument, on the case file that
-``tests/gen_cases.py`` writes. Whether a run passes is recorded in ``runs/``.
+``tests/gen_cases.py`` writes. A run given ``+then=NAME`` as well goes on
+with that case after the first, so ``+test=last_knot`` runs after
+``+test=far_interval``. Whether a run passes is recorded in ``runs/``.
 
 .. list-table:: Table 1. Review findings
    :header-rows: 1

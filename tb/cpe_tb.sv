@@ -901,7 +901,7 @@ module cpe_tb;
             case (word[127:120])
                 OP_HEADER: begin
                     slices          = int'(word[119:96]);
-                    watchdog_cycles = longint'(word[63:0]);
+                    watchdog_cycles = cycle + longint'(word[63:0]);
                     if (slices < 1 || slices > MAX_SLICES) begin
                         fail($sformatf("case file gives %0d slices", slices));
                         finish_run();
@@ -1018,8 +1018,22 @@ module cpe_tb;
         end
     endtask
 
+    task automatic read_case(input string name, output bit found);
+        for (int i = 0; i < PROGRAM_WORDS; i++) begin
+            program_words[i] = {OP_END, 120'h0};
+        end
+        $readmemh({"tests/cases/", name, ".hex"}, program_words);
+        found = (program_words[0][127:120] == OP_HEADER);
+        if (found) begin
+            $display("BENCH CASE %s", name);
+        end
+    endtask
+
+    // A run may go on with a second case, which resets both domains at its
+    // power-up, so that two short cases share one run.
     initial begin
-        string path;
+        string next_name;
+        bit    found;
         rst_n            = 1'b0;
         presetn          = 1'b0;
         curve_valid      = 1'b0;
@@ -1042,13 +1056,9 @@ module cpe_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
-        path = {"tests/cases/", test_name, ".hex"};
-        for (int i = 0; i < PROGRAM_WORDS; i++) begin
-            program_words[i] = {OP_END, 120'h0};
-        end
-        $readmemh(path, program_words);
-        if (program_words[0][127:120] != OP_HEADER) begin
-            $display("BENCH ERROR: no case file %s", path);
+        read_case(test_name, found);
+        if (!found) begin
+            $display("BENCH ERROR: no case file tests/cases/%s.hex", test_name);
             $display("BENCH FAIL");
             $finish;
         end
@@ -1056,6 +1066,17 @@ module cpe_tb;
         @(negedge clk);
         started = 1'b1;
         run_program();
+
+        if (finished && $value$plusargs("then=%s", next_name)) begin
+            test_name = {test_name, ",", next_name};
+            finished  = 1'b0;
+            read_case(next_name, found);
+            if (found) begin
+                run_program();
+            end else begin
+                fail($sformatf("no case file tests/cases/%s.hex", next_name));
+            end
+        end
         finish_run();
     end
 
