@@ -49,7 +49,8 @@
       "+test=emission",
       "+test=edges",
       "+test=reset_apb",
-      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=merge_share"
     ]
   },
   "spec": "doc/specification.rst",

@@ -45,6 +45,7 @@ OP_WAIT_RESET  = 0x12
 OP_SHARE       = 0x13
 OP_PRICE       = 0x14
 OP_BOOK_HOLD   = 0x15
+OP_SHARE_WAIT  = 0x16
 OP_HEADER      = 0x7F
 
 APB_NONBLOCKING = 1 << 16
@@ -59,6 +60,7 @@ QUIET_IDLE = 40
 READY_HIGH   = 0
 READY_RANDOM = 1
 READY_LOW    = 2
+READY_EVERY  = 3
 
 RESET_CLOCK = 1
 RESET_APB   = 2
@@ -191,6 +193,13 @@ class Program:
     # slack quotes of the ticks expected so far.
     def hold_book(self, slice_number, slack):
         self.emit(OP_BOOK_HOLD, slice_number, slack)
+
+    # The next quotes on the port are counted per waiting slice, after a
+    # lead, until one of them owes fewer than floor quotes. The counts
+    # must lie within tolerance of each other.
+    def share_waiting(self, slice_numbers, tolerance, lead, floor):
+        mask = sum(1 << slice_number for slice_number in slice_numbers)
+        self.emit(OP_SHARE_WAIT, mask, tolerance, lead | (floor << 16))
 
     # ------------------------------------------------------------------------
     # Transactions
@@ -735,6 +744,79 @@ def case_reload():
     program.wait_quotes()
     program.check_status()
     program.send_tick(random_moves(generator, curve, [2, 17]))
+    program.end()
+    return program
+
+
+# ----------------------------------------------------------------------------
+# Share of the quote port
+# ----------------------------------------------------------------------------
+
+# The merge holds at most two quotes in each of its skid stages: one stage
+# per slice input, one per link of the chain toward the west edge, and the
+# port stage. The first MERGE_QUOTES quotes of a window are not counted, so
+# that the quotes granted while quote_ready was low have left the merge.
+MERGE_STAGES = SLICES + (SLICES - 1) + 1
+MERGE_QUOTES = 2 * MERGE_STAGES
+
+# The farthest slice's path (its input, one link per nearer slice and the
+# port stage) holds 14 quotes with six slices. A slice that owes two more
+# than that still has quotes inside it when the window closes.
+FARTHEST_QUOTES = 2 * (SLICES + 1)
+SHARE_FLOOR     = FARTHEST_QUOTES + 2
+
+# With equal grants two waiting slices stay within one grant of each other.
+# The quotes that the merge holds at either end of the window move the
+# port's counts by one more each, and a second merge point, where a third
+# waiting slice joins, adds one.
+SHARE_TOLERANCE = 4
+
+SHARE_HOLD   = 1500
+SHARE_PERIOD = 3
+
+SHARE_SETS = [(0, 1), (0, 4), (2, 5), (3, 5), (2, 3, 4), (4, 5)]
+
+
+# Each slice's book lies in its own interval, so a tick chooses which
+# slices emit.
+def share_interval(slice_number):
+    return 1 + 4 * slice_number
+
+
+def case_merge_share():
+    generator = random.Random(14)
+    program   = Program("merge_share")
+    program.power_up()
+
+    # 256 records in lane 0 of every slice, one per instrument
+    program.step()
+    books = {}
+    for slice_number in range(SLICES):
+        interval = share_interval(slice_number)
+        books[(slice_number, 0)] = [Record(instrument, interval, generator.randint(0, 0xFFFF),
+                                           random_amount(generator))
+                                    for instrument in range(256)]
+    program.load_all(books)
+
+    # every slice emits 256 quotes
+    program.step()
+    curve = random_curve(generator)
+    program.share_waiting(range(SLICES), SHARE_TOLERANCE, MERGE_QUOTES, SHARE_FLOOR)
+    program.full_reval(curve)
+    program.wait_quotes()
+
+    # The waiting slices fill their queues while quote_ready is low, then
+    # the port takes one quote in three, so every merge input stays full.
+    for share_set in SHARE_SETS:
+        program.step()
+        program.quote_ready(READY_LOW)
+        program.send_tick(random_moves(generator, curve, [share_interval(s) for s in share_set]))
+        program.share_waiting(share_set, SHARE_TOLERANCE, MERGE_QUOTES, SHARE_FLOOR)
+        program.wait_curve()
+        program.idle(SHARE_HOLD)
+        program.quote_ready(READY_EVERY, SHARE_PERIOD)
+        program.wait_quotes()
+        program.quote_ready(READY_HIGH)
     program.end()
     return program
 
@@ -1295,6 +1377,7 @@ CASES = [
     case_edges,
     case_reset_apb,
     case_reset_both,
+    case_merge_share,
     case_slice_ports,
 ]
 
