@@ -59,8 +59,14 @@ register stage near its middle and a final register per slice, so every slice
 receives a beat in the same cycle.
 
 The slices' quote streams are merged along the spine toward the west edge.
-Each merge point grants its inputs in proportion to the number of slices
-behind them, so that every slice gets an equal share of the quote port.
+The node of slice *s* takes that slice's quotes and the stream of the nodes
+east of it, each through a skid buffer of two entries, and node 0 drives the
+port through one more. A node grants one quote of its own slice for every *n*
+quotes of the stream, where *n* is the number of slices east of it with a
+quote in their input buffer, and at least 1. The count moves west through
+one register per node, so a node sees a change *k* nodes east of it *k*
+cycles late. While several slices have quotes waiting, each of them gets an
+equal share of the port.
 
 1.3 Slice
 ---------
@@ -1138,6 +1144,10 @@ for it. The outlines of Tables 15 and 16 stand from the freeze.
 After the freeze, each quote merge node was given its own registered select
 for every 16 data bits, because the placed top's worst setup path ran from the
 one select that drove all 80 bits (run 13, section 13.4 of its record).
+Each node's weight was then changed from the number of slices east of it
+to the number of those with a quote waiting, because the fixed weight gave
+slices unequal shares of the port whenever some slices had no quotes (bench
+test ``merge_share``).
 
 Table 27 gives the counts of the frozen RTL.
 

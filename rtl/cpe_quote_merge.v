@@ -32,6 +32,7 @@ module cpe_quote_merge #(
     wire [SLICES-1:0]    merged_valid;
     wire [SLICES-1:0]    merged_ready;
     wire [80*SLICES-1:0] merged_data;
+    wire [3*SLICES-1:0]  waiting_behind;
 
     genvar s;
     genvar g;
@@ -67,10 +68,8 @@ module cpe_quote_merge #(
                 assign merged_valid[s]         = local_valid[s];
                 assign merged_data[80*s +: 80] = local_data[80*s +: 80];
                 assign local_ready[s]          = merged_ready[s];
+                assign waiting_behind[3*s +: 3] = 3'd0;
             end else begin : gen_merge
-                localparam integer BEHIND_COUNT = SLICES - 1 - s;
-                localparam [2:0]   BEHIND       = BEHIND_COUNT[2:0];
-
                 wire        chain_valid;
                 wire        chain_valid_next;
                 wire        chain_ready;
@@ -92,12 +91,32 @@ module cpe_quote_merge #(
                     .out_data       (chain_data)
                 );
 
-                // weighted round robin: one local beat per BEHIND chain beats
+                // waiting slices east of the node
+                // The count passes one node per cycle, so that no wire spans
+                // more than one node, and a node sees a change east of it
+                // one cycle per node late.
+                reg  [2:0] waiting_count;
+                wire [2:0] waiting_count_next = node_rst_n
+                                              ? waiting_behind[3*(s+1) +: 3] + {2'd0, local_valid[s+1]}
+                                              : 3'd0;
+
+                always @(posedge clk) begin
+                    waiting_count <= waiting_count_next;
+                end
+
+                assign waiting_behind[3*s +: 3] = waiting_count;
+
+                // chain beats per local beat, at least one
+                wire [2:0] chain_weight      = (waiting_count == 3'd0) ? 3'd1 : waiting_count;
+                wire [2:0] chain_weight_next = (waiting_count_next == 3'd0) ? 3'd1 : waiting_count_next;
+
+                // weighted round robin: one local beat per chain_weight chain beats
                 reg [2:0] chain_count;
                 reg [2:0] chain_count_next;
 
-                wire take_local = local_valid[s] & (~chain_valid | (chain_count == BEHIND));
-                wire merged_go  = merged_valid[s] & merged_ready[s];
+                wire chain_served = chain_count >= chain_weight;
+                wire take_local   = local_valid[s] & (~chain_valid | chain_served);
+                wire merged_go    = merged_valid[s] & merged_ready[s];
 
                 assign merged_valid[s] = local_valid[s] | chain_valid;
                 assign local_ready[s]  = merged_go & take_local;
@@ -108,7 +127,7 @@ module cpe_quote_merge #(
                         chain_count_next = 3'd0;
                     end else if (merged_go & take_local) begin
                         chain_count_next = 3'd0;
-                    end else if (merged_go & (chain_count != BEHIND)) begin
+                    end else if (merged_go & ~chain_served) begin
                         chain_count_next = chain_count + 3'd1;
                     end else begin
                         chain_count_next = chain_count;
@@ -121,7 +140,7 @@ module cpe_quote_merge #(
 
                 // select of the next cycle
                 wire take_local_next = local_valid_next[s]
-                                     & (~chain_valid_next | (chain_count_next == BEHIND));
+                                     & (~chain_valid_next | (chain_count_next >= chain_weight_next));
 
                 // data select by group
                 for (g = 0; g < GROUPS; g = g + 1) begin : gen_group
