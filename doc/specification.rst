@@ -1144,10 +1144,13 @@ for it. The outlines of Tables 15 and 16 stand from the freeze.
 After the freeze, each quote merge node was given its own registered select
 for every 16 data bits, because the placed top's worst setup path ran from the
 one select that drove all 80 bits (run 13, section 13.4 of its record).
-Each node's weight was then changed from the number of slices east of it
-to the number of those with a quote waiting, because the fixed weight gave
-slices unequal shares of the port whenever some slices had no quotes (bench
-test ``merge_share``).
+Book data was then registered per slice beside its pin edge in place of one
+register per spine branch, with the same latency, because flat setup missed
+by 59.2 ps at slice 5's ``bk_data[62]`` over about 390 ps of wire from the
+branch register (run 26). Each quote merge node's weight was then changed
+from the number of slices east of it to the number of those with a quote
+waiting, because the fixed weight gave slices unequal shares of the port
+whenever some slices had no quotes (bench test ``merge_share``).
 
 Table 27 gives the counts of the frozen RTL.
 

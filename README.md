@@ -24,67 +24,29 @@ own checks still fail at both levels: the clock trunk layers with the
 clock rule, and clock skew and insertion delay (Open items). Flat timing
 across both levels passes in both modes at SS and FF (run 29).
 
-Run 30 changed the flow and the RTL after those runs: the clock rule on
-the trunk nets from pin access on, trunk guides lifted to M5 and M6,
-book data registered per slice in the spine, ECO repair at each corner's
-own derates, and flow stages at a fixed 8 threads. A clean `make
-signoff` with these changes had built the slice when run 30 was recorded.
-Its finished slice keeps the rule on every trunk net, ends with no router
-marker and meets the 45 ps skew limit (43.5 ps at SS), but 229 of its 961
-trunk nets still have wire below M5, and its `signoff run` fails on one
-setup endpoint (-1.2 ps at SS) and four pins up to 96.2 ps of slew, with
-26 checks passed (runs/30).
+The RTL and the flow have changed since those runs, and no layout of the
+current design has been through `signoff run`. The RTL registers book
+data per slice beside it in the spine (run 30), and each quote merge node
+weights the stream from the east by the slices there with a quote waiting
+(run 34). The flow puts the clock rule on trunk nets from pin access on
+and lifts their guides to M5 and M6, repairs each ECO round at each
+corner's own derates, runs its stages at a fixed 8 threads, keeps a
+settings file and a stamp for each ECO round, routes the top in two
+sessions (global route with the full clock rule, the detailed router with
+its double spacing on M5 to M7 only), reroutes in a keep-wires round the
+nets of pins whose shapes cross a gcell line, and balances the top's tree
+under the rule with which each clock net is routed. The last slice that
+`make` built from committed files (run 31) ended `signoff run` with
+SIGNOFF PASS, 28 checks passed (setup +4.6 ps at SS, hold +10.8 ps at
+FF), and its own clock-layer check failed. A clean `make signoff` takes
+about 12 hours at the stage times below and has not ended: the build
+folders were lost with the machine twice while it ran (runs/33,
+runs/34). Each run's record in `runs/` gives what it changed and
+measured.
 
-Run 31 gave each ECO round a settings file and a stamp of its own, so
-that a round can be added without running the earlier ones again, and
-added a second slice round of flavour swaps: on the clean build's slice a
-probe of it read setup +4.6 ps at SS and no pin over the slew limit in
-`signoff run`. The clean build's slice, built by `make` from committed
-files with both rounds, ends `signoff run` with SIGNOFF PASS, 28 checks
-passed (setup +4.6 ps at SS, hold +10.8 ps at FF); its own clock-tree,
-SLVT and cell checks pass, and its clock-layer check fails (229 of 961
-trunk nets below M5). The top's clock tree is now measured over the flat design,
-and the top's clock rule doubles spacing on M5 to M7 only, with which a
-probe of its detailed router ended with no marker (runs/31). The clean `make signoff` resumed with
-these changes: its slice ran both ECO rounds from committed files, and
-its top was in its route stage when run 31 was recorded.
-
-Run 32 split the top's route stage into two sessions: the global route
-and its repair keep the clock rule's double spacing on every layer, and
-the detailed router starts in a session of its own with the rule
-narrowed to M5 to M7, where its first two passes read 23,775 and 5,623
-markers, as the narrow rule's 23,670 and 5,514. A first ECO round that
-keeps the wires of unchanged nets stopped at the top on DRT-1231, on a
-scan-enable pin that no changed net reaches, as the slice's had in run
-30. `make handoff` builds the hand-off package with derated timing
-reports per level, mode and corner (integration notes, section 10). The
-machine was then shut down and the build folders were lost, the clean
-build's among them (runs/32).
-
-Run 33 started the clean `make signoff` again from an empty `build/`.
-A probe found that the technology stage's stamp hashed a list of kit
-files read from `build/tech`, which is empty on the first run, so the
-second `make` of a clean build would have rebuilt every stage of both
-levels. The stamp now hashes the set-up script alone, and the kit's
-files are held to md5 sums taken with the views. The clean build's
-slice routed to no marker with the figures of run 30's (setup -16.1 ps
-at SS before its ECO, hold +13.5 ps at FF), though not to the same
-bytes. The DRT-1231 stops of kept wires came from vias that the router
-reads as joined to a pin's M2 shape away from its access points, at
-scan-enable pins across a gcell line: a round that keeps wires now
-routes those nets again too (read from the router's source; no run
-without the change was made on the same database), and on the clean
-build's routed slice the
-first round kept wires and routed 3,893 nets to no marker in 86 minutes
-under load, with setup -1.1 ps at SS and hold +3.1 ps at FF, where
-routing every net had taken 1 h 56 min. The clean build was started
-again with that change and was in the slice's first ECO round when this
-was written. A probe's top, built on the slice's clock-tree views, ran
-the two route sessions to no marker after seventeen passes (runs/33).
-
-The RTL is frozen at commit c076bec (specification, section 14). After the freeze, each quote merge node was
-given its own registered select per 16 data bits, because the placed
-top's worst setup path ran from its one select (runs/13, section 13.4).
+The RTL is frozen at commit c076bec. Section 14 of the specification lists
+each change made after the freeze with the report or test that called for
+it.
 
 ![Routed cpe_top with six slices, run 28: top cells grey, the spine's cells blue, clock trunk nets red and leaf nets orange](runs/cpe_top_route.png)
 
@@ -122,7 +84,7 @@ measured figure, with the run and commit that made it.
 | Static IR drop, both levels at each slice | 2.5% | 1.956% VDD at slice 5, 1.594% VSS at slice 3 (`checks/ir_sum.py`) | runs/29 |
 | SLVT share | 28% | 1.2% of the slice's 51,591 cells, 3.6% of the top's 30,857 | runs/26, runs/29 |
 | Maximum transition, data and clock | 90 ps, 60 ps | none over at either level (sign-off electrical and clock checks pass) | runs/27, runs/29 |
-| Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | bench at 47f2593, e7d5a9f |
+| Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` at 8cf5493 |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
 | DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; clean build's slice (run 31): SIGNOFF PASS, 28 checks passed; top (run 29): SIGNOFF PASS, 29 checks passed, DRC on 775 of 3,872 windows | runs/27, runs/29 |
@@ -307,12 +269,17 @@ run 30, on earlier slice views.
   against 1.75%); the M8 and M9 straps are already near the deck's
   widest (specification, section 11), so more margin needs more bumps or
   feed points.
-- Mutants 5, 17 and 19 survive at 47f2593: no port-visible effect was found
-  for 5 and 17, and 19 only changes quote order and timing, which the
-  interface leaves free. They are listed with their analysis in the bench's
-  history. After the quote merge change the draw moved, and 5, 17 and 20
-  survive. Mutant 20 drops the ready of node 2's slice input while its output
-  is held, and no port-visible effect was found for it.
+- The top's draw at 8cf5493 leaves mutants 5, 18, 20, 95 and 102 alive,
+  and no port-visible effect was found for any of them. Mutant 5 holds a
+  slice's book clock gate open, which changes only power. Mutants 18 and
+  95 enable a book SRAM of a lane in more cycles: the extra reads are not
+  selected, and the extra writes land in rows of a higher bank that the
+  load writes later or that lie past the lane's count, since a load
+  writes its addresses in ascending order. Mutant 102 adds reads of price
+  bank 1 of slice 0 whenever the emit unit's held instrument points at
+  that bank, outside an emit read too; its effect was read only as far as
+  the bank's read enable and address. Mutant 20 drops the ready of node
+  2's slice input while its output is held.
 - The slice's draw (`signoff/cpe_slice.toml`, default seed) left mutants 2,
   8, 11, 90, 101 and 109 alive under the top-level bench.
   Mutant 2, the lost write of pending entry 6 as left knot, is caught by the
