@@ -77,7 +77,7 @@ measured figure, with the run and commit that made it.
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.63% of the L used on the routed top, fill left out | runs/12, runs/27 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 586 to 587 and 1 of 62 (`pclk`), with 72 chains through the slices | runs/09, runs/29 (`scan_chains.rpt`) |
-| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top, over every `clk` pin of the flat design: 186.3 ps at SS and 110.4 ps at FF, insertion up to 810.5 ps at SS (run 29's layout), 162.2 ps and 130.4 ps, up to 865.3 ps (new RTL, routed without the rule, before its ECO, a probe); `pclk` 1.7 ps | runs/26, runs/30 (c576e53), runs/31 (ac64937) |
+| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top, over every `clk` pin of the flat design: 186.3 ps at SS and 110.4 ps at FF, insertion up to 810.5 ps at SS (run 29's layout), 190.5 ps and 129.3 ps, up to 885.3 ps (the current flow's top, routed, before its ECO, a probe); `pclk` 1.8 ps | runs/26, runs/30 (c576e53), runs/34 (8cf5493) |
 | Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; the clean build's finished slice: 229 of 961 below M5, the rule on all 961; the top of the new RTL routed without the rule (a probe): 149 of 563 below M5 (specification, section 10) | runs/29, runs/30 (98e5fb4), runs/31, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/27 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 1.55% VDD, 1.20% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW | runs/29 |
@@ -223,22 +223,21 @@ run 30, on earlier slice views.
   slice's own check reads 48.8 ps of skew at SS against 45 ps (sign-off's
   clock checks pass), and the clean build's slice 43.5 ps, which passes
   (runs/30). The top is judged over every `clk` pin of the flat design
-  since run 31 (`make checks-top`), since its tree is balanced against
-  the slices' trees: run 29's layout reads 186.3 ps at SS and 110.4 ps at
-  FF, with insertion up to 810.5 ps at SS against 400 ps, and the top of
-  the new RTL, routed without the rule and before its ECO, 162.2 ps and
-  130.4 ps, up to 865.3 ps (runs/31). There the top's own registers
-  spread over 145.6 ps at SS, latest in the curve store's gated knots,
-  where the tree stage's placement estimate had 44.4 ps, and the right
-  branch's slices see the clock 24 to 41 ps before the left branch's.
-  The insertion delay cannot meet 400 ps with this floorplan: the slice's
-  own tree takes 313.0 to 356.5 ps, and the clock reaches the slices'
-  `clk` pins 333.9 to 426.3 ps after the top's (specification, section
-  10). A balancing round on the routed top, with extracted parasitics,
-  is not built. The tree stage's own report of the top's balance reads
-  as an M7 wire estimate would, and the same database under the set-up's
-  M5 estimate spreads the top's registers over 83.6 ps already (runs/33);
-  the cause was not found.
+  (`make checks-top`), since its tree is balanced against the slices'
+  trees: run 29's layout reads 186.3 ps at SS and 110.4 ps at FF, with
+  insertion up to 810.5 ps at SS against 400 ps. The top's tree stage
+  balances under the rule with which each clock net is routed, and
+  estimates the top's registers over 70.8 ps at SS. Routed and extracted,
+  a probe's top of the current flow reads 190.5 ps at SS and 129.3 ps at
+  FF, up to 885.3 ps (runs/34). Its own registers spread over 166.1 ps,
+  latest at the curve store's gated knots, whose leaf wires the crowded
+  curve store lengthens beyond the estimate; the east region's root
+  reaches its registers about 50 ps early, and the slices' means lie 68
+  ps apart. A balancing round on the routed top, with extracted
+  parasitics, is not built. The insertion delay cannot meet 400 ps with
+  this floorplan: the slice's own tree takes 313.0 to 356.5 ps, and the
+  clock reaches the slices' `clk` pins 333.9 to 426.3 ps after the top's
+  (specification, section 10).
 - Clock trunk layers: 207 of 961 trunk nets of the signed-off slice and
   159 of 516 of the signed-off top have wire below M5 away from their
   pins, and no trunk net of either layout carries `CLOCK_1W2S` (runs/29).
