@@ -127,26 +127,25 @@ levels' static IR drops (`checks/`), the count of cells by kind
 
 The stages' wall times on this machine are given in the table below, each
 from the run named. A clean `make signoff` would take about 12 hours at
-these times: the slice's routing and ECO, the top's twelve ECO rounds and
-the top's sign-off run take most of it. It has not been run as a whole
-(Open items). The top's stage times are from runs at 8 threads before
-run 30, on earlier slice views.
+these times: the slice's routing and ECO, the top's routing and twelve ECO
+rounds and the top's sign-off run take most of it. It has not been run as
+a whole (Open items). Run 34's times were taken with two or three runs
+side by side on the machine's 15 cores.
 
 | Level | Stage | Wall time | Threads | Source |
 |---|---|---|---|---|
-| slice | technology, synthesis, floorplan, power grid | about 1 min | 8 | run 30, clean build |
-| slice | placement | 6 min 1 s | 8 | run 30, clean build |
-| slice | clock tree | 7 min 21 s | 8 | run 30, clean build |
-| slice | route (global 16 min, detailed 1 h 15 min) | 1 h 32 min | 8 | run 30, clean build |
-| slice | ECO, first round routing every net | 1 h 56 min | 8 | run 30, clean build |
-| slice | ECO, first round keeping wires, load near 20 on 15 cores | 86 min | 8 | run 33, probe |
-| slice | ECO, second round of flavour swaps | 108 s | 8 | run 31, probe |
-| slice | final, views (one session a corner) | about 10 min | 4 | runs 26, 27 |
-| slice | `signoff run` | about 16 min | 4 | run 27 |
-| top | placement | 16 min 13 s | 8 | stage report |
-| top | clock tree | 4 min 27 s | 8 | stage report |
-| top | route, one session before run 32 | 41 min | 8 | stage report |
-| top | route's detailed session, M5 to M7 rule | 1 h 51 min | 7 | run 31, probe |
+| slice | technology, synthesis, floorplan, power grid | about 1 min | 8 | run 34, clean build |
+| slice | placement | 5 min 30 s | 8 | run 34, clean build |
+| slice | clock tree | 7 min 41 s | 8 | run 34, clean build |
+| slice | route (global 20 min, detailed 75 min) | 1 h 35 min | 8 | run 34, clean build |
+| slice | ECO, first round keeping wires | 49 min | 8 | run 34, clean build |
+| slice | ECO, second round of flavour swaps | 120 s | 8 | run 34, clean build |
+| slice | final, views (one session a corner) | about 9 min | 8 | run 34, clean build |
+| slice | `signoff run` | 19 min 31 s | 4 | run 34, clean build |
+| top | placement | 21 min 41 s | 8 | run 34, probe |
+| top | clock tree | 4 min 12 s | 8 | run 34, probe |
+| top | route, global route and repair | 25 min 26 s | 8 | run 34, probe |
+| top | route's detailed session, M5 to M7 rule | 1 h 50 min | 8 | run 34, probe |
 | top | ECO, twelve rounds (the first 1 h 25 min) | 3 h 30 min | 8 | stage reports, runs 25 to 29 |
 | top | final | 4 min 13 s | 8 | run 29 |
 | top | `signoff run` | 2 h 2 min | 8 | run 29 |
@@ -174,9 +173,10 @@ run 30, on earlier slice views.
   about 100 ps earlier than the rest of the top, and the book stage's
   `received` registers one buffer stage later than their leaf, on
   purpose (specification, section 10), by buffers that ECO rounds make.
-  Since run 30 the RTL registers book data per slice beside it
+  The RTL now registers book data per slice beside it
   (`u_spine.gen_slot[s].u_book`), and the fifth round no longer clocks
-  the branch registers early; no routed top has the change yet.
+  the branch registers early; no top with the change has been through
+  its ECO rounds.
   `slice_rst_n` still leaves one register per branch for three slices.
 - The top's ECO has twelve rounds (runs/23 to runs/29). Rounds 8 to 11
   buffer long clock and data nets halfway, make weak drivers stronger,
@@ -186,37 +186,30 @@ run 30, on earlier slice views.
   `out_valid` register input, whose hold budget flat timing counts from
   a clock 72 ps earlier than the register's (runs/29).
 - The flow's sessions hold both corners' derates, so their timing reads
-  20 to 40 ps more pessimistic than sign-off's. Since run 30 every repair
-  round of the ECO, at both levels, repairs setup at the slow corner's
-  derates alone and hold at the fast corner's (the top's ninth round did
-  so in runs 28 and 29); the stages before the ECO still repair under
+  20 to 40 ps more pessimistic than sign-off's. Every repair round of the
+  ECO, at both levels, repairs setup at the slow corner's derates alone
+  and hold at the fast corner's; the stages before the ECO repair under
   both.
 - Each ECO round has its own settings file (`flow/LEVEL/eco_round_N.tcl`)
-  and stamp since run 31. ECO rounds that keep wires (runs/26) route only
-  the changed nets; the top's first round still routes every signal net
-  again, as run 25 built it. The top's rounds 5 to 12 were written for
-  the layouts of runs 26 to 29 and have not been run on the new RTL. The slice's round routes every net again since run 30, since its
-  keep-wires form stopped on DRT-1231 at an untouched scan-enable pin.
-  The top's first round stopped the same way in run 32. Since run 33 a
-  round that keeps wires also routes again the nets of pins with shapes
-  on the signal layers across a gcell line, the cause of those stops,
-  and the slice's first round keeps wires again. The top's first round
-  still routes every net again (about 2 hours), and the change has not
-  run at the top.
+  and stamp. A round that keeps wires routes only the changed nets and
+  the nets of pins whose shapes on the signal layers cross a gcell line,
+  where the router had stopped on DRT-1231 (runs/33). The slice's first
+  round keeps wires (49 minutes on the clean build, runs/34); the top's
+  first round routes every signal net again. The top's rounds 5 to 12
+  were written for the layouts of runs 26 to 29 and have not been run on
+  the current RTL.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
   the route stage does not yet.
 - The signed-off layouts of runs 26 to 29 are not what `make` builds
-  today. Their stages ran at varying thread counts and by their stage
-  commands, and the flow, the slice's ECO and the top's RTL have changed
-  since (run 30). A clean `make signoff` of the current flow was started
-  in run 30 and resumed from its stamps in run 31; its slice is built with
-  both ECO rounds, and its top was in its route stage when this was
-  written. The build folders were lost with the machine after run 32,
-  and the clean build started again from an empty `build/` in run 33.
-  At the stage times above it takes about 12 hours, against the
-  5 hours aimed at, and it has not ended. The top's LEF and Liberty views of run 29 were built by its
+  today: their stages ran at varying thread counts and by their stage
+  commands, and the flow and the RTL have changed since. A clean `make
+  signoff` takes about 12 hours at the stage times above, against the 5
+  hours aimed at, and none has ended, because the build folders were lost
+  with the machine twice while one ran. The clean build of run 34 built
+  the slice to SIGNOFF PASS and had started the top when this was
+  written. The top's LEF and Liberty views of run 29 were built by its
   abstract stage into a folder of their own. `make power-sources` and
   `make checks LEVEL=cpe_top` build their stage chains first.
 - Clock skew and insertion delay, judged within each clock: the signed-off
