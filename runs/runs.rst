@@ -109,4 +109,7 @@ stopped before that stage.
    33    bdb5649    top       tree, probe        --           --              --      --        --      --                   33_clean_build_again
    33    bdb5649    top       detail, probe      --           --              --      0         0       --                   33_clean_build_again
    33    b5842b7    slice     ECO 1 kept, probe  -1.1         -1.1            +3.1    --        0       --                   33_clean_build_again
+   34    8cf5493    top       tree, probe        -43.0        -531.3          -100.4  --        --      --                   34_merge_share_tree_rule
+   34    8cf5493    top       detail, probe      -43.0        -822.8          -104.4  0         0       --                   34_merge_share_tree_rule
+   34    51e2d44    slice     sign-off, clean    +13.6        0               +11.9   0         0       7,530                34_merge_share_tree_rule
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================
