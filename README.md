@@ -198,6 +198,13 @@ side by side on the machine's 15 cores.
   first round routes every signal net again. The top's rounds 5 to 12
   were written for the layouts of runs 26 to 29 and have not been run on
   the current RTL.
+- Maximum transition at the top: with the slice's repair margins (30%
+  slew, 20% load) the top's route stage leaves 230 pins over their limit
+  once extracted, 150 of them in the curve store: 127 register clock
+  pins of its knot registers up to 128.0 ps against 60 ps, 22 scan
+  inputs up to 284.6 ps, and 81 data pins (probe, runs/34). Rounds 8 to
+  11 of the ECO repaired such pins by hand on earlier layouts; whether
+  the current flow's ECO meets the limit without them is not known.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
