@@ -35,10 +35,10 @@ settings file and a stamp for each ECO round, routes the top in two
 sessions (global route with the full clock rule, the detailed router with
 its double spacing on M5 to M7 only), reroutes in a keep-wires round the
 nets of pins whose shapes cross a gcell line, and balances the top's tree
-under the rule with which each clock net is routed. The last slice that
-`make` built from committed files (run 31) ended `signoff run` with
-SIGNOFF PASS, 28 checks passed (setup +4.6 ps at SS, hold +10.8 ps at
-FF), and its own clock-layer check failed. A clean `make signoff` takes
+under the rule with which each clock net is routed. The slice that `make`
+built from committed files in run 34 ends `signoff run` with SIGNOFF
+PASS, 28 checks passed (setup +13.6 ps at SS, hold +11.9 ps at FF); run
+31's, built by the same flow, failed its own clock-layer check. A clean `make signoff` takes
 about 12 hours at the stage times below and has not ended: the build
 folders were lost with the machine twice while it ran (runs/33,
 runs/34). Each run's record in `runs/` gives what it changed and
@@ -64,7 +64,7 @@ measured figure, with the run and commit that made it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted (run 27); clean build's slice: setup +4.6 ps | runs/27 (7ab48ef), runs/31 (54ee214) |
+| Main clock, slice, SS 0.63 V 100 C with EOL derate | 909 ps | sign-off slack check passes: setup +10.4 ps, extracted (run 27); clean build's slice: setup +13.6 ps | runs/27 (7ab48ef), runs/34 (51e2d44) |
 | Main clock, top | 909 ps | sign-off slack check passes: setup +3.0 ps at SS; flat timing +3.0 ps at SS in func mode, +329.5 ps in shift mode | runs/29, da486aa |
 | Hold at FF | met | slice: sign-off slack check passes, +12.2 ps; top: sign-off slack check passes, +4.7 ps; flat timing +4.7 ps in func mode, +2.6 ps in shift mode | runs/27, runs/29 |
 | Latency, last beat to first price write | 19 cycles | 17 edges in every slice | tests/latency, c076bec |
@@ -87,7 +87,7 @@ measured figure, with the run and commit that made it.
 | Mutants, top draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff run --only mutants` at 8cf5493 |
 | Mutants, slice draw | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 with the slice-port bench; 27 of 30 by the top-level bench alone | `signoff run --only mutants` at 2fcc4f0 |
 | Coverage, lines and branches | 90% | 100% and 100% | bench at 47f2593 |
-| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; clean build's slice (run 31): SIGNOFF PASS, 28 checks passed; top (run 29): SIGNOFF PASS, 29 checks passed, DRC on 775 of 3,872 windows | runs/27, runs/29 |
+| DRC, LVS, whole `signoff run` | pass | slice (run 27): SIGNOFF PASS, 28 checks passed; clean build's slice (run 34): SIGNOFF PASS, 28 checks passed; top (run 29): SIGNOFF PASS, 29 checks passed, DRC on 775 of 3,872 windows | runs/27, runs/29, runs/34 |
 
 
 ## Using it
