@@ -219,6 +219,18 @@ static IR drop 0.405%, no router or DRC marker.
    PASS  drc          3 of 3 items passed, 1103 s
    SIGNOFF PASS cpe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+The project's own checks of the slice (``make checks LEVEL=cpe_slice``)
+fail twice: clock skew 47.2 ps at SS against 45 ps (34.4 ps at FF,
+insertion 314.1 to 361.3 ps), where run 30's clean build read 43.5 ps,
+and 261 of 961 trunk nets with wire below M5, where it read 229. The
+SLVT share (1.1%) and the cell kinds pass.
+
+.. code-block:: text
+
+   clock_layers: FAIL, 261 of 961 trunk nets below M5, 0 unrouted, 0 trunk nets without CLOCK_1W2S, 0 leaf nets with a rule, rule narrow on {}
+   clock_tree: FAIL at slow, clk skew 47.2 ps, insertion 314.1 to 361.3 ps
+   clock_tree: PASS at fast, clk skew 34.4 ps, insertion 181.4 to 215.8 ps
+
 The clean build's ``make signoff`` then went on to the top on the
 slice's final views at commit 51e2d44.
 
@@ -235,6 +247,10 @@ slice's final views at commit 51e2d44.
   150 of them in the curve store, with the slice's margins.
 * The flat figures of section 34.2 join a top balanced against the
   slice's clock-tree views with the final slice.
+* The clean build's slice misses the 45 ps skew limit at SS by 2.2 ps in
+  the project's own check, after its first ECO round kept wires. Run
+  30's slice, whose first round routed every net, met it. Which of the
+  round's changes moved the skew was not looked into.
 * The slice's routed database again read the figures of run 33 (setup
   -16.1 ps, TNS -42.2 ps, hold +13.5 ps), and its first ECO round
   8,097 markers after its first pass where run 33's probe read 8,016.

@@ -37,8 +37,9 @@ its double spacing on M5 to M7 only), reroutes in a keep-wires round the
 nets of pins whose shapes cross a gcell line, and balances the top's tree
 under the rule with which each clock net is routed. The slice that `make`
 built from committed files in run 34 ends `signoff run` with SIGNOFF
-PASS, 28 checks passed (setup +13.6 ps at SS, hold +11.9 ps at FF); run
-31's, built by the same flow, failed its own clock-layer check. A clean `make signoff` takes
+PASS, 28 checks passed (setup +13.6 ps at SS, hold +11.9 ps at FF), and
+fails two of the project's own checks: clock skew 47.2 ps at SS against
+45 ps, and 261 of its 961 trunk nets with wire below M5. A clean `make signoff` takes
 about 12 hours at the stage times below and has not ended: the build
 folders were lost with the machine twice while it ran (runs/33,
 runs/34). Each run's record in `runs/` gives what it changed and
@@ -77,8 +78,8 @@ measured figure, with the run and commit that made it.
 | Top outline | L, 2:1 | 872.64 x 436.32 um (runs/12); 52.63% of the L used on the routed top, fill left out | runs/12, runs/27 |
 | Plain channels between slices | 12 um | 10.824 um | checks/channels.tcl, runs/08 |
 | Scan chains | 700 flops | slice 12 x 491; top 9 x 586 to 587 and 1 of 62 (`pclk`), with 72 chains through the slices | runs/09, runs/29 (`scan_chains.rpt`) |
-| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (clean build's slice, passes); top, over every `clk` pin of the flat design: 186.3 ps at SS and 110.4 ps at FF, insertion up to 810.5 ps at SS (run 29's layout), 190.5 ps and 129.3 ps, up to 885.3 ps (the current flow's top, routed, before its ECO, a probe); `pclk` 1.8 ps | runs/26, runs/30 (c576e53), runs/34 (8cf5493) |
-| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; the clean build's finished slice: 229 of 961 below M5, the rule on all 961; the top of the new RTL routed without the rule (a probe): 149 of 563 below M5 (specification, section 10) | runs/29, runs/30 (98e5fb4), runs/31, checks/clock_layers.tcl |
+| Clock skew within each clock, insertion delay | 45 ps, 400 ps | sign-off clock checks pass at both levels; slice's own check: 48.8 ps at SS and 38.6 ps at FF, insertion up to 368.8 ps (signed-off layout), 43.5 ps at SS and 34.0 ps at FF, insertion up to 356.5 ps (run 30's clean build's slice, passes), 47.2 ps at SS and 34.4 ps at FF, up to 361.3 ps (run 34's clean build's slice, fails); top, over every `clk` pin of the flat design: 186.3 ps at SS and 110.4 ps at FF, insertion up to 810.5 ps at SS (run 29's layout), 190.5 ps and 129.3 ps, up to 885.3 ps (the current flow's top, routed, before its ECO, a probe); `pclk` 1.8 ps | runs/26, runs/30 (c576e53), runs/34 (8cf5493) |
+| Clock trunks, no wire below M5 | none | 207 of 961 trunk nets below M5 on the finished slice (run 26), 159 of 516 on the top, no trunk net of either with the clock rule; run 30's clean build's finished slice: 229 of 961 below M5, the rule on all 961, run 34's 261 of 961; the top of the new RTL routed without the rule (a probe): 149 of 563 below M5 (specification, section 10) | runs/29, runs/30 (98e5fb4), runs/31, runs/34, checks/clock_layers.tcl |
 | Static IR drop, slice share | 0.75% | sign-off IR check passes: 0.405% VDD, 0.398% VSS (SRAM power from the plan, an estimate) | runs/27 |
 | Static IR drop, top share | 1.75% | sign-off IR check passes: 1.55% VDD, 1.20% VSS from the bump feed points, worst at the slices, each slice with its own run's 94.89 mW | runs/29 |
 | Static IR drop, both levels at each slice | 2.5% | 1.956% VDD at slice 5, 1.594% VSS at slice 3 (`checks/ir_sum.py`) | runs/29 |
@@ -221,8 +222,9 @@ side by side on the machine's 15 cores.
   `make checks LEVEL=cpe_top` build their stage chains first.
 - Clock skew and insertion delay, judged within each clock: the signed-off
   slice's own check reads 48.8 ps of skew at SS against 45 ps (sign-off's
-  clock checks pass), and the clean build's slice 43.5 ps, which passes
-  (runs/30). The top is judged over every `clk` pin of the flat design
+  clock checks pass), run 30's clean build's slice 43.5 ps, which passes,
+  and run 34's 47.2 ps at SS and 34.4 ps at FF, insertion 314.1 to 361.3
+  ps (runs/34). The top is judged over every `clk` pin of the flat design
   (`make checks-top`), since its tree is balanced against the slices'
   trees: run 29's layout reads 186.3 ps at SS and 110.4 ps at FF, with
   insertion up to 810.5 ps at SS against 400 ps. The top's tree stage
