@@ -248,9 +248,11 @@ slice's final views at commit 51e2d44.
 * The flat figures of section 34.2 join a top balanced against the
   slice's clock-tree views with the final slice.
 * The clean build's slice misses the 45 ps skew limit at SS by 2.2 ps in
-  the project's own check, after its first ECO round kept wires. Run
-  30's slice, whose first round routed every net, met it. Which of the
-  round's changes moved the skew was not looked into.
+  the project's own check. The same check read 45.9 ps on its routed
+  database before the ECO (on the first round's extraction) and 47.2 ps
+  after the first round, which kept wires. Run 30's slice, whose first
+  round routed every net, read 43.5 ps. Which wires moved the skew was
+  not looked into.
 * The slice's routed database again read the figures of run 33 (setup
   -16.1 ps, TNS -42.2 ps, hold +13.5 ps), and its first ECO round
   8,097 markers after its first pass where run 33's probe read 8,016.
