@@ -39,11 +39,12 @@ under the rule with which each clock net is routed. The slice that `make`
 built from committed files in run 34 ends `signoff run` with SIGNOFF
 PASS, 28 checks passed (setup +13.6 ps at SS, hold +11.9 ps at FF), and
 fails two of the project's own checks: clock skew 47.2 ps at SS against
-45 ps, and 261 of its 961 trunk nets with wire below M5. A clean `make signoff` takes
-about 12 hours at the stage times below and has not ended: the build
-folders were lost with the machine twice while it ran (runs/33,
-runs/34). Each run's record in `runs/` gives what it changed and
-measured.
+45 ps, and 261 of its 961 trunk nets with wire below M5. A clean `make
+signoff` takes at least 14 hours at the stage times below and has not ended:
+the clean build of runs 34 and 35 has the top routed with no marker, and
+its first ECO round had not ended after ten router passes (2 h 32 min,
+448 markers left) when its runs ended (runs/35). Each run's record in
+`runs/` gives what it changed and measured.
 
 The RTL is frozen at commit c076bec. Section 14 of the specification lists
 each change made after the freeze with the report or test that called for
@@ -127,7 +128,7 @@ levels' static IR drops (`checks/`), the count of cells by kind
 (`tests/views`). Each is seen to fail on a bad input under `tests/cases/`.
 
 The stages' wall times on this machine are given in the table below, each
-from the run named. A clean `make signoff` would take about 12 hours at
+from the run named. A clean `make signoff` would take at least 14 hours at
 these times: the slice's routing and ECO, the top's routing and twelve ECO
 rounds and the top's sign-off run take most of it. It has not been run as
 a whole (Open items). Run 34's times were taken with two or three runs
@@ -146,8 +147,9 @@ side by side on the machine's 15 cores.
 | top | placement | 21 min 41 s | 8 | run 34, probe |
 | top | clock tree | 4 min 12 s | 8 | run 34, probe |
 | top | route, global route and repair | 25 min 26 s | 8 | run 34, probe |
-| top | route's detailed session, M5 to M7 rule | 1 h 50 min | 8 | run 34, probe |
-| top | ECO, twelve rounds (the first 1 h 25 min) | 3 h 30 min | 8 | stage reports, runs 25 to 29 |
+| top | route's detailed session, M5 to M7 rule | 2 h 16 min | 8 | run 35, clean build, beside a probe for its first 2 h 53 min |
+| top | ECO, first round (repair, every signal net routed again) | not ended: ten router passes in 2 h 32 min, 448 markers left | 8 | run 35, clean build |
+| top | ECO, rounds 2 to 12 | about 2 h 5 min | 8 | stage reports, runs 25 to 29 |
 | top | final | 4 min 13 s | 8 | run 29 |
 | top | `signoff run` | 2 h 2 min | 8 | run 29 |
 | both | `make checks-top` | 24 min | 4 | run 29 |
@@ -200,12 +202,22 @@ side by side on the machine's 15 cores.
   were written for the layouts of runs 26 to 29 and have not been run on
   the current RTL.
 - Maximum transition at the top: with the slice's repair margins (30%
-  slew, 20% load) the top's route stage leaves 230 pins over their limit
-  once extracted, 150 of them in the curve store: 127 register clock
-  pins of its knot registers up to 128.0 ps against 60 ps, 22 scan
-  inputs up to 284.6 ps, and 81 data pins (probe, runs/34). Rounds 8 to
-  11 of the ECO repaired such pins by hand on earlier layouts; whether
-  the current flow's ECO meets the limit without them is not known.
+  slew, 20% load) the clean build's top route stage leaves 292 pins over
+  their limit once extracted, 211 of them in the curve store: 188 clock
+  pins (186 of registers) up to 126.5 ps against 60 ps, 21 scan inputs up
+  to 241.6 ps, 47 pins of buffers from the repair at global route, and
+  36 others (runs/35; run 34's probe read 230). Rounds 8 to 11 of the
+  ECO repaired such pins by hand on earlier layouts; whether the
+  current flow's ECO meets the limit without them is not known.
+- The top's detailed router takes 12.5 to 31.6 minutes for each of its
+  first four passes in the route stage and in the first ECO round, most
+  of it in a few worker areas at the notch's inner corner, where 20 um
+  tiles hold 64 to 78% cells and up to 10,334 pins among the curve
+  store's registers and the repairs' buffers (runs/35). The route
+  stage's detailed session took 2 h 16 min, and the first ECO round's
+  router held 448 markers after ten passes in 2 h 32 min, so one session
+  cannot take the top from its route stage through its sign-off run. The
+  floorplan and placement settings that crowd that corner are unchanged.
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
@@ -213,11 +225,13 @@ side by side on the machine's 15 cores.
 - The signed-off layouts of runs 26 to 29 are not what `make` builds
   today: their stages ran at varying thread counts and by their stage
   commands, and the flow and the RTL have changed since. A clean `make
-  signoff` takes about 12 hours at the stage times above, against the 5
-  hours aimed at, and none has ended, because the build folders were lost
-  with the machine twice while one ran. The clean build of run 34 built
-  the slice to SIGNOFF PASS and had started the top when this was
-  written. The top's LEF and Liberty views of run 29 were built by its
+  signoff` takes at least 14 hours at the stage times above, against the 5
+  hours aimed at, and none has ended: the build folders were lost with
+  the machine twice while one ran, and a run ends with the session in
+  which it was started. The clean build of runs 34 and 35 built the
+  slice to SIGNOFF PASS and the top through its route stage; the top's
+  first ECO round was in its eleventh router pass when its run ended
+  (runs/35). The top's LEF and Liberty views of run 29 were built by its
   abstract stage into a folder of their own. `make power-sources` and
   `make checks LEVEL=cpe_top` build their stage chains first.
 - Clock skew and insertion delay, judged within each clock: the signed-off
