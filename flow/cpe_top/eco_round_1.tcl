@@ -8,8 +8,8 @@
 
 # Sixteen router passes, so that the round ends within a session of six
 # hours. On the clean build of run 36 they took 4 h 14 min, 6.5 to 28.8
-# minutes each; after the eleventh every marker lay in one 20 um tile at
-# the notch's inner corner, which one worker routes alone, and 121 were
-# left after the sixteenth. The markers left stand in the round's report;
-# the third round keeps every other wire and routes them.
+# minutes each; after the eleventh all markers but one lay in one 20 um
+# tile at the notch's inner corner, and 121 were left after the
+# sixteenth. The markers left stand in the round's report, and the
+# third round, which keeps every other wire, is to route them.
 set eco_route_passes 16
