@@ -113,4 +113,5 @@ stopped before that stage.
    34    8cf5493    top       detail, probe      -43.0        -822.8          -104.4  0         0       --                   34_merge_share_tree_rule
    34    51e2d44    slice     sign-off, clean    +13.6        0               +11.9   0         0       7,530                34_merge_share_tree_rule
    35    51e2d44    top       detail, clean      -44.7        -810.3          -100.0  0         0       --                   35_clean_top_route
+   36    51e2d44    top       ECO 1, 16 passes   --           --              --      --        121     --                   36_top_eco_round_one
    ====  =========  ========  =================  ===========  ==============  ======  ========  ======  ===================  =======================

@@ -40,10 +40,13 @@ built from committed files in run 34 ends `signoff run` with SIGNOFF
 PASS, 28 checks passed (setup +13.6 ps at SS, hold +11.9 ps at FF), and
 fails two of the project's own checks: clock skew 47.2 ps at SS against
 45 ps, and 261 of its 961 trunk nets with wire below M5. A clean `make
-signoff` takes at least 14 hours at the stage times below and has not ended:
-the clean build of runs 34 and 35 has the top routed with no marker, and
-its first ECO round had not ended after ten router passes (2 h 32 min,
-448 markers left) when its runs ended (runs/35). Each run's record in
+signoff` takes at least 15 hours at the stage times below and has not ended:
+the clean build of runs 34 to 36 has the top routed with no marker, and
+its first ECO round had not ended after sixteen router passes (4 h 14 min,
+121 markers left, at the notch's inner corner after the eleventh) when
+its run ended (runs/36). That round
+now stops after sixteen passes and leaves its last markers to the third
+round. Each run's record in
 `runs/` gives what it changed and measured.
 
 The RTL is frozen at commit c076bec. Section 14 of the specification lists
@@ -128,7 +131,7 @@ levels' static IR drops (`checks/`), the count of cells by kind
 (`tests/views`). Each is seen to fail on a bad input under `tests/cases/`.
 
 The stages' wall times on this machine are given in the table below, each
-from the run named. A clean `make signoff` would take at least 14 hours at
+from the run named. A clean `make signoff` would take at least 15 hours at
 these times: the slice's routing and ECO, the top's routing and twelve ECO
 rounds and the top's sign-off run take most of it. It has not been run as
 a whole (Open items). Run 34's times were taken with two or three runs
@@ -148,7 +151,7 @@ side by side on the machine's 15 cores.
 | top | clock tree | 4 min 12 s | 8 | run 34, probe |
 | top | route, global route and repair | 25 min 26 s | 8 | run 34, probe |
 | top | route's detailed session, M5 to M7 rule | 2 h 16 min | 8 | run 35, clean build, beside a probe for its first 2 h 53 min |
-| top | ECO, first round (repair, every signal net routed again) | not ended: ten router passes in 2 h 32 min, 448 markers left | 8 | run 35, clean build |
+| top | ECO, first round (repair, every signal net routed again) | repair 26 min, sixteen router passes 4 h 14 min (121 markers left), where the round now stops | 8 | run 36, clean build |
 | top | ECO, rounds 2 to 12 | about 2 h 5 min | 8 | stage reports, runs 25 to 29 |
 | top | final | 4 min 13 s | 8 | run 29 |
 | top | `signoff run` | 2 h 2 min | 8 | run 29 |
@@ -198,7 +201,11 @@ side by side on the machine's 15 cores.
   the nets of pins whose shapes on the signal layers cross a gcell line,
   where the router had stopped on DRT-1231 (runs/33). The slice's first
   round keeps wires (49 minutes on the clean build, runs/34); the top's
-  first round routes every signal net again. The top's rounds 5 to 12
+  first round routes every signal net again and stops after sixteen
+  router passes, about four and a half hours, so that it ends within a
+  session; the third round, which keeps wires, is to route the markers
+  that it leaves (runs/36), which has not yet run on the current
+  layout. The top's rounds 5 to 12
   were written for the layouts of runs 26 to 29 and have not been run on
   the current RTL.
 - Maximum transition at the top: with the slice's repair margins (30%
@@ -214,10 +221,15 @@ side by side on the machine's 15 cores.
   of it in a few worker areas at the notch's inner corner, where 20 um
   tiles hold 64 to 78% cells and up to 10,334 pins among the curve
   store's registers and the repairs' buffers (runs/35). The route
-  stage's detailed session took 2 h 16 min, and the first ECO round's
-  router held 448 markers after ten passes in 2 h 32 min, so one session
-  cannot take the top from its route stage through its sign-off run. The
-  floorplan and placement settings that crowd that corner are unchanged.
+  stage's detailed session took 2 h 16 min. The first ECO round's router
+  held 380 markers after eleven passes, all but one in one of those tiles, and
+  then ran 13 to 29 minutes a pass on one or two cores, 121 markers left
+  after sixteen passes in 4 h 14 min (runs/36), so one session cannot take
+  the top from its route stage through its sign-off run. The floorplan
+  and placement settings that crowd that corner are unchanged; a probe
+  with a lower placement density stopped in the tree stage, and one that
+  padded the corner's cells in the first round's legalization lengthened
+  wires by 18% (runs/36).
 - The route stage reads the SDC with the database, before any parasitics,
   so its port budgets count from the register nearest a mean of wireless
   clock arrivals; the ECO reads it again on extracted parasitics (run 22),
@@ -225,13 +237,13 @@ side by side on the machine's 15 cores.
 - The signed-off layouts of runs 26 to 29 are not what `make` builds
   today: their stages ran at varying thread counts and by their stage
   commands, and the flow and the RTL have changed since. A clean `make
-  signoff` takes at least 14 hours at the stage times above, against the 5
+  signoff` takes at least 15 hours at the stage times above, against the 5
   hours aimed at, and none has ended: the build folders were lost with
   the machine twice while one ran, and a run ends with the session in
-  which it was started. The clean build of runs 34 and 35 built the
+  which it was started. The clean build of runs 34 to 36 built the
   slice to SIGNOFF PASS and the top through its route stage; the top's
-  first ECO round was in its eleventh router pass when its run ended
-  (runs/35). The top's LEF and Liberty views of run 29 were built by its
+  first ECO round ran twice from its start and ended neither time, in
+  its eleventh router pass (runs/35) and in its nineteenth (runs/36). The top's LEF and Liberty views of run 29 were built by its
   abstract stage into a folder of their own. `make power-sources` and
   `make checks LEVEL=cpe_top` build their stage chains first.
 - Clock skew and insertion delay, judged within each clock: the signed-off
